@@ -119,3 +119,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_tasks_per_cycle"
 min    = 0.99
+
+# Outline fixed at RTL freeze: 248.4 x 124.2 um, 2:1 east-west, from 52%
+# starting utilization of the scan-inserted cell area
+[[goal]]
+figure = "die_area_um2"
+min    = 30850.8
+max    = 30851.8
