@@ -23,8 +23,8 @@ MACROS    := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 CORE_UTILIZATION       := 0.52
 CORE_MARGIN            := 2.16
 PLACE_DENSITY          := uniform
-SCAN_CORE_CHAINS       := 14
-SCAN_FABRIC_CHAINS     := 2
+SCAN_CORE_CHAINS       := 15
+SCAN_FABRIC_CHAINS     := 1
 SETUP_MARGIN           := 0
 HOLD_MARGIN            := 5
 
@@ -96,7 +96,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan
 PINS_INPUTS      = $(BUILD)/2_1_floorplan.odb $(FLOW_COMMON) flow/pins.tcl
 PDN_INPUTS       = $(BUILD)/2_2_pins.odb $(FLOW_COMMON) flow/pdn.tcl
 PLACE_INPUTS     = $(BUILD)/2_3_pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl
-CTS_INPUTS       = $(BUILD)/3_place.odb $(FLOW_COMMON) flow/cts.tcl tools/layout.mk
+CTS_INPUTS       = $(BUILD)/3_place.odb $(FLOW_COMMON) flow/scan.tcl flow/cts.tcl tools/layout.mk
 GRT_INPUTS       = $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl
 ROUTE_INPUTS     = $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS       = $(BUILD)/5_route.def $(FLOW_COMMON) flow/eco.tcl $(wildcard $(ECO_PARASITICS)/*.spef)
@@ -112,7 +112,7 @@ $(BUILD)/pdn.sum: $(BUILD)/2_2_pins.odb FORCE
 $(BUILD)/place.sum: $(BUILD)/2_3_pdn.odb FORCE
 	$(call checksum,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(SCAN_FABRIC_CHAINS))
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb FORCE
-	$(call checksum,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_ARGS_CORE) $(CTS_ARGS_FABRIC))
+	$(call checksum,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_ARGS_CORE) $(CTS_ARGS_FABRIC) $(SCAN_CORE_CHAINS) $(SCAN_FABRIC_CHAINS))
 $(BUILD)/grt.sum: $(BUILD)/4_cts.odb FORCE
 	$(call checksum,$(GRT_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_OVERFLOW_ALLOWED))
 $(BUILD)/route.sum: $(BUILD)/5_1_grt.odb FORCE
@@ -127,7 +127,7 @@ $(BUILD)/eco.sum: $(BUILD)/5_route.def FORCE
 # A stage that fails leaves no output behind for the next make to trust
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts grt route eco gds views clock-report check ci-checks ci-flow equiv clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco gds views clock-report check check-final ci-checks ci-flow equiv clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_3_pdn.odb
@@ -210,6 +210,10 @@ $(BUILD)/4_cts_clocks.rpt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
 check: $(BUILD)/2_3_pdn.odb $(BUILD)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_3_pdn.odb $(LAYOUT) scripts/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_DB=$(BUILD)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl
+
+# The chains as stitched again after the clock trees, with the floorplan
+check-final: $(BUILD)/6_final.def
+	CHECK_STAGE=final CHECK_DB=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_floorplan.tcl
 
 ci-checks: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(LAYOUT) scripts/ci_checks.tcl

@@ -606,20 +606,27 @@ change.
 11 Test
 =======
 
-Full scan uses 16 chains. Chains 14 and 15 hold the fabric flops and chains 0
-to 13 the core flops, and each group is balanced to within one flop. By the
-count of section 7 that is 1,028 fabric flops (514 a chain) and 19,094 core
-flops (1,363 or 1,364 a chain), so a load takes 1,364 shift cycles, 13.6 us
-at 100 MHz. As built at depth 24 the core chains hold 1,175 or 1,176 flops
-and the fabric chains 514 and 515, so a load takes 1,176 shift cycles. No
-chain crosses a clock domain, so no lockup latch is needed,
-and no chain ends on the first stage of a synchronizer.
+Full scan uses 16 chains. Chain 15 holds the fabric flops and chains 0 to 14
+the core flops, and each group is balanced to within one flop. The longest
+chain sets the shift time, so the split is chosen to bring both groups close
+to one length. As built at depth 24 there are 16,457 core flops (1,097 or
+1,098 a chain) and 1,029 fabric flops, so a load takes 1,098 shift cycles,
+11.0 us at 100 MHz, and the longest chain is 1.07 times the shortest. With
+two fabric chains of 514 and 515 and fourteen core chains of 1,175 or 1,176,
+a load took 1,176 cycles and the ratio was 2.29. The floorplan check holds the
+ratio to 1.10 at most. No chain crosses a clock domain, so no lockup latch is
+needed, and no chain ends on the first stage of a synchronizer.
 
 Synthesis is kept off flops that have no scan twin. The flops are swapped to
-``SDFHx1`` after the floorplan and the chains are stitched by location after
-the first global placement. ``SDFHx1`` has only an inverted output, so each
-chain inverts at every flop, and the shift simulation expects that. ``scan_en``
-gets a buffer tree.
+``SDFHx1`` after the floorplan and the chains are first stitched by location
+after global placement. Once the clock trees are built, every chain is
+stitched again in the order of a depth-first walk through its clock tree, so
+that neighbours share a leaf buffer or the deepest branch two leaves share,
+and the order is cut into chains of equal length. Stitched by location,
+2,168 SI pins had chain neighbours on different gated branches and missed hold
+before repair. ``SDFHx1`` has only an inverted output, so each chain inverts
+at every flop, and the shift simulation expects that. ``scan_en`` gets a
+buffer tree.
 
 In ``shift`` both clocks run at 100 MHz from the tester, ``scan_en`` is 1 by
 case analysis, every clock gate is open through its test enable and every

@@ -5,6 +5,7 @@
 set flow_input $::env(FLOW_BUILD)/3_place.odb
 source flow/setup.tcl
 source flow/plan.tcl
+source flow/scan.tcl
 plan_regions
 
 set block [ord::get_db_block]
@@ -261,6 +262,29 @@ while {abs($east - $west) > 8.0 && $index < 4} {
     set east [half_latency east]
     puts [format "Clock: delay buffer on the %s arm, mean latency west %.1f ps, east %.1f ps" $early_side $west $east]
     incr index
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# Stitched by location before the tree, chain neighbours sat on different
+# gated branches and some 2,000 SI pins needed hold buffers. The chains are
+# stitched again in the order of a walk through each tree, and cut into
+# chains of equal length in each domain.
+set chain_count [expr {$::env(SCAN_CORE_CHAINS) + $::env(SCAN_FABRIC_CHAINS)}]
+scan_unstitch $chain_count
+set firsts {}
+foreach port {core_rst_n fab_rst_n} {
+    lappend firsts {*}[scan_port_flops $port]
+}
+set number 0
+foreach {port count} [list core_clk $::env(SCAN_CORE_CHAINS) fab_clk $::env(SCAN_FABRIC_CHAINS)] {
+    foreach chain [scan_cut [scan_tree_order $port] $count] {
+        scan_stitch $number [scan_clear_end $chain $firsts] [scan_chain_start $number]
+        puts "Scan: chain $number holds [llength $chain] flops"
+        incr number
+    }
 }
 
 flow_save 4_1_cts_tree

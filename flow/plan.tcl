@@ -17,6 +17,7 @@ array set plan {
     band_depth      5.0
     band_fill       0.55
     scan_stripe     5.0
+    scan_balance    1.10
     link_fill       0.48
     window_fill     0.54
     channel_fill    0.50

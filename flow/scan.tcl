@@ -191,9 +191,12 @@ proc scan_clear_end {chain firsts} {
     error "scan: chain holds only synchronizer first stages"
 }
 
-proc scan_stitch {number chain} {
+proc scan_stitch {number chain {start ""}} {
     set block [ord::get_db_block]
-    set previous [scan_port_net "scan_in\[$number\]"]
+    set previous $start
+    if {$previous eq ""} {
+        set previous [scan_port_net "scan_in\[$number\]"]
+    }
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
@@ -302,4 +305,171 @@ proc scan_enable_tree {leaf_limit branch_limit} {
         set limit $branch_limit
         incr level
     }
+}
+
+# ------------------------------------------------------------------------------
+# Chains by clock tree
+# ------------------------------------------------------------------------------
+
+proc scan_location {inst} {
+    $inst getLocation
+}
+
+proc scan_nearest {items position} {
+    lassign $position x y
+    set best ""
+    set best_distance ""
+    foreach item $items {
+        lassign [lindex $item 0] item_x item_y
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $item
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Walks a clock net depth first: its own flops nearest first, then the
+# branches below its buffers and gates, nearest driver first. Chain
+# neighbours then share a leaf, or the deepest branch that two leaves share,
+# so the common clock path leaves them little skew and derate to cover.
+proc scan_walk {net order_name position_name} {
+    upvar $order_name order $position_name position
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[scan_is_flop $inst]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops [list [scan_location $inst] $inst]
+            }
+            continue
+        }
+        set output [scan_output_iterm $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+            lappend branches [list [scan_location $inst] [$output getNet]]
+        }
+    }
+    while {[llength $flops]} {
+        set next [scan_nearest $flops $position]
+        set flops [lsearch -all -inline -not -exact $flops $next]
+        lappend order [lindex $next 1]
+        set position [lindex $next 0]
+    }
+    while {[llength $branches]} {
+        set next [scan_nearest $branches $position]
+        set branches [lsearch -all -inline -not -exact $branches $next]
+        scan_walk [lindex $next 1] order position
+    }
+}
+
+proc scan_tree_order {port} {
+    set order {}
+    set position [scan_location [lindex [lmap iterm [[scan_port_net $port] getITerms] { $iterm getInst }] 0]]
+    scan_walk [scan_port_net $port] order position
+    return $order
+}
+
+# Cuts an order into count chains whose lengths differ by one flop at most.
+proc scan_cut {order count} {
+    set total [llength $order]
+    set chains {}
+    set start 0
+    for {set c 0} {$c < $count} {incr c} {
+        set length [expr {$total / $count + ($c < $total % $count ? 1 : 0)}]
+        lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+        incr start $length
+    }
+    return $chains
+}
+
+# Takes every SI pin and scan output off its net, then removes the buffers
+# and chain nets that served the old order alone. Port buffers stay.
+proc scan_unstitch {count} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {![scan_is_flop $inst]} {
+            continue
+        }
+        set pin [$inst findITerm SI]
+        if {[$pin getNet] ne "NULL"} {
+            lappend touched [[$pin getNet] getName]
+            $pin disconnect
+        }
+    }
+    for {set c 0} {$c < $count} {incr c} {
+        set driver [scan_port_driver "scan_out\[$c\]"]
+        set pin [$driver findITerm A]
+        if {[$pin getNet] ne "NULL"} {
+            lappend touched [[$pin getNet] getName]
+            $pin disconnect
+        }
+    }
+    set removed 0
+    while {[llength $touched]} {
+        set touched [lassign $touched name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$loads} {
+            continue
+        }
+        if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            set inst [$driver getInst]
+            set input [[$inst findITerm A] getNet]
+            if {$input ne "NULL" && [llength [$input getBTerms]]} {
+                continue
+            }
+            if {$input ne "NULL"} {
+                lappend touched [$input getName]
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "Scan: old chains taken off, $removed buffers removed"
+}
+
+proc scan_port_driver {name} {
+    foreach iterm [[scan_port_net $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "scan: nothing drives $name"
+}
+
+# The chain starts behind the port's input buffer where there is one.
+proc scan_chain_start {number} {
+    set net [scan_port_net "scan_in\[$number\]"]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                return $output
+            }
+        }
+    }
+    return $net
 }

@@ -92,12 +92,13 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.def flow/netlist.tcl
 # From a clean checkout: layout to GDS and the views, the sign-off command,
 # then the project's own checks on the final design. Every step runs, and
 # the target fails if any of them failed.
-FINAL_DESIGN := NETLIST=$(BUILD)/6_final.v SCAN_LOG=$(BUILD)/3_place.log
+FINAL_DESIGN := NETLIST=$(BUILD)/6_final.v SCAN_LOG=$(BUILD)/4_cts.log
 
 signoff: gds views $(BUILD)/6_final.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) --record || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-sim xsim $(FINAL_DESIGN) || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \

@@ -221,13 +221,19 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$counted == 2571 && $wrong == 0}] "$counted signal pins, $wrong off their planned edge or layer"
 
-set apart 0
+set through {fab_in_valid fab_out_valid}
 for {set i 0} {$i < 512} {incr i} {
-    if {abs([dict get $x_of "fab_in_data\[$i\]"] - [dict get $x_of "fab_out_data\[$i\]"]) > 0.001} {
+    lappend through "fab_in_data\[$i\]" "fab_out_data\[$i\]"
+}
+set apart 0
+foreach {in out} $through {
+    set offset [expr {[dict get $x_of $out] - [dict get $x_of $in]}]
+    if {abs($offset) > 0.001} {
+        puts [format "      %s is %.3f um east of %s" $out $offset $in]
         incr apart
     }
 }
-verdict [expr {$apart == 0}] "fab_in_data and fab_out_data share each x ($apart apart)"
+verdict [expr {$apart == 0}] "fab_in and fab_out pins share each x ([expr {[llength $through] / 2}] pairs, $apart apart)"
 
 set scan_in_corridor 0
 foreach name [dict keys $x_of scan_*] {
@@ -282,7 +288,7 @@ if {$stage eq "floorplan"} {
     set start [expr {$cell_area / (($cux - $clx) * ($cuy - $cly) - $macro_area)}]
     verdict [expr {abs($start - $::env(CORE_UTILIZATION)) <= 0.01}] \
         [format "starting utilization %.1f%% (cells %.1f um2, macros %.1f um2)" [expr {100 * $start}] $cell_area $macro_area]
-} else {
+} elseif {$stage eq "place"} {
     set used {}
     foreach {name lx ux} $plan(regions) {
         dict set used $name 0.0
@@ -413,6 +419,14 @@ if {$stage ne "floorplan"} {
         set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
         verdict [expr {$spread <= 1}] "$group chains balanced within $spread flop"
     }
+
+    # The longest chain sets the shift time, so both domains share it.
+    set all [concat {*}[dict values $lengths]]
+    set longest [tcl::mathfunc::max {*}$all]
+    set shortest [tcl::mathfunc::min {*}$all]
+    verdict [expr {$shortest > 0 && $longest <= $plan(scan_balance) * $shortest}] \
+        [format "longest chain %d flops, shortest %d (%.2f, at most %.2f)" $longest $shortest \
+            [expr {$shortest > 0 ? double($longest) / $shortest : 0}] $plan(scan_balance)]
 
     # scan_en reaches its loads through a tree, not as one net.
     set widest 0
