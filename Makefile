@@ -32,11 +32,8 @@ HOLD_MARGIN            := 5
 ROUTE_ADJUSTMENT_LOW   := 0.20
 ROUTE_ADJUSTMENT_HIGH  := 0.10
 
-# Gcell edges over their adjusted capacity that the detailed router is given.
-# Two to eight edges stay one track over, with free tracks left, most of them
-# at the scoreboard banks' pin edges after hold repair, and are an open miss
-# of the global route.
-ROUTE_OVERFLOW_ALLOWED := 10
+# Gcell edges over their adjusted capacity that the detailed router is given
+ROUTE_OVERFLOW_ALLOWED := 0
 ROUTE_ITERATIONS       := 64
 
 # The filler placer wants fill cells of each implant in the rows, so both

@@ -70,6 +70,51 @@ foreach {name members edge} $bands {
 }
 
 # ------------------------------------------------------------------------------
+# Ring read select
+# ------------------------------------------------------------------------------
+
+# The cells that take both ring banks' read data sit east of the ring pair,
+# at mid height. Left to the placer they gathered under the south-east corner
+# of the east bank, and the west bank's 128 read nets wrapped round both
+# south corners of the pair, which stayed one track over in global routing.
+# From mid height the crossing nets go over the banks on M6.
+set ring_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { $inst getBBox } else continue
+}]
+set ring_ux [plan_microns [tcl::mathfunc::max {*}[lmap box $ring_boxes { $box xMax }]]]
+set ring_ly [plan_microns [tcl::mathfunc::min {*}[lmap box $ring_boxes { $box yMin }]]]
+set ring_uy [plan_microns [tcl::mathfunc::max {*}[lmap box $ring_boxes { $box yMax }]]]
+set readers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend readers [$load getInst]
+            }
+        }
+    }
+}
+set readers [lsort -unique $readers]
+set middle [expr {($ring_ly + $ring_uy) / 2.0}]
+set box [list [expr {$ring_ux + $plan(halo)}] [expr {$middle - $plan(select_height) / 2.0}] \
+    [expr {$ring_ux + $plan(halo) + $plan(select_width)}] [expr {$middle + $plan(select_height) / 2.0}]]
+set region [odb::dbRegion_create $block ring_select]
+odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $units)} }]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region ring_select]
+foreach inst $readers {
+    $group addInst $inst
+}
+puts [format "Place: ring_select holds %d cells in %.1f x %.1f um east of the ring banks" \
+    [llength $readers] $plan(select_width) $plan(select_height)]
+
+# ------------------------------------------------------------------------------
 # Region density
 # ------------------------------------------------------------------------------
 

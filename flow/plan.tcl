@@ -16,6 +16,8 @@ array set plan {
     band_width      80.0
     band_depth      5.0
     band_fill       0.55
+    select_width    8.0
+    select_height   40.0
     scan_stripe     5.0
     scan_balance    1.10
     link_fill       0.48
