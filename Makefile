@@ -190,7 +190,6 @@ views: $(BUILD)/6_final.gds
 	done
 	VIEW_JOB=shift VIEW_CORNER=TT $(LAYOUT) flow/views.tcl > $(VIEWS)/shift.log 2>&1
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(BUILD)/pin_order_north.csv $(BUILD)/pin_order_south.csv $(VIEWS)/
 	@ls $(VIEWS)
 
 # ------------------------------------------------------------------------------
@@ -232,3 +231,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include make/verification.mk
+include make/handoff.mk

@@ -12,40 +12,71 @@ timing are in the fayalite_cp interface specification.
 1 Block
 =======
 
-The block is one flat level in ASAP7, with twelve SRAM macros. Its outline,
-regions and macro placement are in the Fayalite-cp plan (section 8). The
-outline is fixed at RTL freeze, and the pin coordinates are delivered with the
-hand-off views (LEF, Liberty, netlist, SPEF, SDC and GDS).
+The block is one flat level in ASAP7, 248.4 x 124.2 um, with twelve SRAM
+macros. Its regions and macro placement are in the Fayalite-cp plan
+(section 8). Signals are routed on M1 to M7, and M8 and M9 carry the supply
+straps only, so chip-level signals must not be routed over the block on M8
+or M9. The outline and the pins are fixed, and the pins do not move when the
+layout inside the block is redone.
 
-2 Clocks and resets
-===================
+2 Clocks
+========
 
-The block has two clocks, ``core_clk`` at 800 MHz and ``fab_clk`` at
-1.0 GHz. They are asynchronous to each other and no signal crosses between
-them, so the chip needs no phase relation. In scan shift both clocks run at
-100 MHz from the tester with ``scan_en`` high.
+The block has two clocks, listed below. They are asynchronous to each other
+and no signal crosses between them, so the chip needs no phase or frequency
+relation between them. Both SDC views declare them as asynchronous clock
+groups (``set_clock_groups -asynchronous``), in the functional and the shift
+mode.
 
-Each reset is asynchronous at its pin and is synchronized inside the block.
-The minimum length of each reset, and the cycles in which the ports are
-quiet after it, are given in the interface specification (sections 11.1 and
-11.2). A reset of one domain leaves the other running.
+==========  ==========  ==========  =================  ===================
+clock       functional  scan shift  uncertainty (ps)   reaches
+==========  ==========  ==========  =================  ===================
+core_clk    800 MHz     100 MHz     30 setup, 10 hold  everything else
+fab_clk     1.0 GHz     100 MHz     25 setup, 10 hold  pass-through stages
+==========  ==========  ==========  =================  ===================
 
-The effect of each reset alone is summarized below.
+In scan shift both clocks come from the tester with ``scan_en`` high. Each
+clock has its own tree inside the block. The port budgets of section 5 are
+taken against the clock at a register near the mean insertion delay of its
+tree, not at the clock pin. The chip's clock tree must therefore take each
+clock pin as a sink with that insertion delay (section 10), so that the
+neighbours' registers are clocked together with the block's.
 
-================  ===========================================================
-reset             effect
-================  ===========================================================
-``core_rst_n``    Discards every task, tag, in-flight row, completion and
-                  credit, restores the credit limits and ring bounds, clears
-                  the scoreboard, and keeps ``host_ready`` and every
-                  ``ENG_done_ready`` low until the clearing ends. The
-                  pass-through keeps running.
-``fab_rst_n``     Empties the pass-through stages and holds ``fab_out_valid``
-                  low until new words reach it. The core keeps running.
-================  ===========================================================
+3 Resets
+========
 
-3 Engines
-=========
+Each reset is asynchronous at its pin and passes a two-flop synchronizer in
+its own domain, so the chip may assert and release it at any time. A reset of
+one domain leaves the other running. The minimum length of each reset is
+listed below, and the cycles in which the ports are quiet after it are given
+in the interface specification (sections 11.1 and 11.2).
+
+================  ======================  ===================================
+reset             minimum low time        effect
+================  ======================  ===================================
+``core_rst_n``    16 ``core_clk`` edges   Discards every task, tag, in-flight
+                  (20 ns at 800 MHz)      row, completion and credit, restores
+                                          the credit limits and ring bounds,
+                                          clears the scoreboard, and keeps
+                                          ``host_ready`` and every
+                                          ``ENG_done_ready`` low until the
+                                          clearing ends. The pass-through
+                                          keeps running.
+``fab_rst_n``     16 ``fab_clk`` edges    Empties the pass-through stages and
+                  (16 ns at 1.0 GHz)      holds ``fab_out_valid`` low until new
+                                          words reach it. The core keeps
+                                          running.
+================  ======================  ===================================
+
+The path from each reset pin to the first stage of its synchronizer is held
+within one period of its clock (1,250 ps and 1,000 ps) by a maximum delay,
+and has no hold check, because the input is asynchronous.
+
+4 Neighbours
+============
+
+4.1 Engines
+-----------
 
 The engines and their link ends must be reset with ``core_rst_n``. A core
 reset discards every tag, in-flight row and credit in the block, so an engine
@@ -65,8 +96,8 @@ block sends only against a credit that the engine has granted. The completion
 link is a valid/ready stream on which the engine must hold its word until
 ``ENG_done_ready`` is high.
 
-4 Host and response streams
-===========================
+4.2 Host and response streams
+-----------------------------
 
 The host stream is a valid/ready stream of 128-bit words. The host may offer
 a word at any time and must hold it until ``host_ready`` is high.
@@ -76,69 +107,251 @@ before use. The receiver must still take two words after it lowers
 ``resp_ready``, so its buffer needs two entries beyond what its own flow
 control would need.
 
-5 Pass-through neighbours
-=========================
+4.3 Pass-through
+----------------
 
 The activation bus enters on the north edge (``fab_in_valid``,
 ``fab_in_data``) and leaves on the south edge (``fab_out_valid``,
 ``fab_out_data``) exactly two ``fab_clk`` cycles later. There is no flow
 control, and the data pins hold their value while the valid bit is low.
 
-The pass-through pins are on M5, in bit order from west to east
-(``fab_*_valid`` first, then data bits 0 to 511), one pin every 0.096 um,
-centred on the corridor between the two ring macros. Each ``fab_in_data[i]``
-on the north edge lies directly above ``fab_out_data[i]`` on the south edge,
-at the same x, so that blocks above and below connect straight through. The
-hand-off includes this pin order for the north and the south neighbour.
+Each ``fab_in_data[i]`` on the north edge lies directly above
+``fab_out_data[i]`` on the south edge, at the same x, and ``fab_in_valid``
+lies above ``fab_out_valid``, so that the blocks above and below connect
+straight through. The floorplan check of the flow fails if any of these 513
+pairs is apart by more than 1 nm.
 
-6 Pins and budgets
-==================
+5 Port timing budgets
+=====================
 
 Every port is registered at the boundary, with at most a buffer between the
 pin and its flop. ``host_ready`` and every ``ENG_done_ready`` are their flop
 masked by the synchronized core reset in one AND gate, so that they fall one
 edge sooner in a reset. The budget is the part of the cycle left to the
-neighbouring block, outside the block, in the functional mode. Every data port
-is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, and with input
-and output minimum delays of 0.
+neighbouring block, counted from the clock at the reference register of
+section 2. For an input it covers the neighbour's clock to output and the
+wire up to the pin, and for an output the wire from the pin and the
+neighbour's setup time. Every data port is timed with a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, and with input and output
+minimum delays of 0.
 
-The pins are placed as listed below.
+The budgets in the functional mode are listed below.
 
-=============================  =====  ========  ==========  ==================
-interface                      edge   layers    budget      position
-=============================  =====  ========  ==========  ==================
-host stream (130 pins)         north  M5        560 ps      above the
-                                                            scoreboard region
-response stream (66 pins)      north  M5        560 ps      above the window
-                                                            region
-pass-through in (513 pins)     north  M5        500 ps      centred on the
-                                                            corridor
-clocks and resets (4 pins)     north  M5        none        beside the west end
-                                                            of the pass-through
-pass-through out (513 pins)    south  M5        500 ps      below the matching
-                                                            input pins
-scan (33 pins)                 south  M5        3.0 ns      east of the
-                                                (shift)     pass-through
-dma0, dma1, vec0, vec1 links   west   M4, M6    620 ps      grouped by engine,
-(164 pins each)                                             north to south
-mtx0 to mtx3 links             east   M4, M6    500 ps      grouped by engine,
-(164 pins each)                                             north to south
-=============================  =====  ========  ==========  ==================
+=============================  ========  ========  ============
+interface                      clock     period    budget
+=============================  ========  ========  ============
+host stream, response stream   core_clk  1,250 ps  560 ps
+mtx0 to mtx3 links             core_clk  1,250 ps  500 ps
+dma0, dma1, vec0, vec1 links   core_clk  1,250 ps  620 ps
+pass-through in and out        fab_clk   1,000 ps  500 ps
+scan chains of core flops      core_clk  1,250 ps  560 ps
+scan chains of fabric flops    fab_clk   1,000 ps  560 ps
+=============================  ========  ========  ============
 
-The edges hold 713 pins north, 546 south, 656 west and 656 east. The matrix
-engines sit next to the block, which is why their budget is the tightest.
+The matrix engines sit next to the block, which is why their budget is the
+tightest. In the functional mode ``scan_en`` must be held low. In scan shift
+every data port has a budget of 3,000 ps of the 10 ns period, against the
+clock of its own domain. The SDC views name the clock of each ``scan_in`` and
+``scan_out`` bit.
 
-7 Supplies and bumps
-====================
+6 Pins
+======
+
+6.1 Placement
+-------------
+
+The pins of each interface stay on one edge, as listed below. North and south
+pins are on M5 at a pitch of two tracks (0.096 um) unless stated. East and
+west pins alternate between M4 and M6, each on a track of its layer, 0.18 um
+apart on average (0.132 to 0.228 um).
+
+=============================  =====  =======  ===================================
+interface                      edge   pins     position (um)
+=============================  =====  =======  ===================================
+host stream                    north  130      x 41.676 to 54.060
+``core_rst_n``, ``core_clk``   north  2        x 75.852 and 76.236
+pass-through in                north  513      x 78.060 to 127.212, bit 0 at the
+                                               west end, the valid bit at the
+                                               east end
+``fab_clk``, ``fab_rst_n``     north  2        x 129.036 and 129.420
+response stream                north  66       x 175.836 to 182.076
+scan                           south  33       x 44.796 to 50.940, pitch 0.192
+pass-through out               south  513      below the matching input pins
+dma0, dma1, vec0, vec1 links   west   4 x 164  y 120.972 to 3.280, one engine
+                                               after another from north to south
+mtx0 to mtx3 links             east   4 x 164  y 120.972 to 3.280, one engine
+                                               after another from north to south
+=============================  =====  =======  ===================================
+
+The edges hold 713 pins north, 546 south, 656 west and 656 east. Within an
+engine's group the pins run in the order ``task_valid``, ``task_data[0]`` to
+``[127]``, ``task_credit``, ``done_valid``, ``done_data[0]`` to ``[31]`` and
+``done_ready``.
+
+6.2 Pin order files
+-------------------
+
+The pin order of each edge is delivered as a file for the neighbour on that
+edge, generated from the final DEF by ``scripts/pin_order.py`` and kept in
+``doc/pins``. Scan pins are in the south file and the clock and reset pins in
+the north file. North and south pins are numbered from west to east, east and
+west pins from north to south. The columns are listed below.
+
+==============  ===============================================================
+column          content
+==============  ===============================================================
+``port``        port name, bus bits as ``name[i]``
+``direction``   ``input`` or ``output``, seen from the block
+``edge``        ``north``, ``south``, ``east`` or ``west``
+``order``       position along the edge, from 1
+``x_um``        x of the pin centre, from the lower-left corner of the block
+``y_um``        y of the pin centre
+``layer``       metal layer of the pin
+``width_um``    width of the pin along the edge
+==============  ===============================================================
+
+``make pin-order`` rewrites the files from the current final DEF, and
+``make handoff`` fails if they differ from it.
+
+7 Supplies, bumps and IR drop
+=============================
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. It is fed only
 from bumps on a 50 um array at (25 + 50i, 25 + 50j) um from the lower-left
-corner of the die, VDD where i + j is even and VSS where it is odd. Each bump
-is a 16 um pad on the block's M9 straps, wholly inside the die. The sites
-that fall inside the outline are listed in the Fayalite-cp plan
-(section 10). M8 and M9 carry power only, so chip-level signals must not be
-routed over the block on them.
+corner of the block, VDD where i + j is even and VSS where it is odd. Each
+bump is a 16 um pad on the M9 straps, wholly inside the block, and the pads
+are the supply points of the IR analysis. The 248.4 x 124.2 um outline holds
+ten sites, written by the flow to ``bumps.csv`` and listed below.
 
-The block's static drop limit is 3% of 0.7 V per rail at 1.25 times its
-power-virus power, measured from its own bumps. The drop in the package and
-the chip grid above the bumps adds to it and must be budgeted at chip level.
+=====  =====  ==========  ======
+i      j      site (um)   rail
+=====  =====  ==========  ======
+0      0      25, 25      VDD
+1      0      75, 25      VSS
+2      0      125, 25     VDD
+3      0      175, 25     VSS
+4      0      225, 25     VDD
+0      1      25, 75      VSS
+1      1      75, 75      VDD
+2      1      125, 75     VSS
+3      1      175, 75     VDD
+4      1      225, 75     VSS
+=====  =====  ==========  ======
+
+The static drop from the supply to any cell must stay within 3% of 0.7 V
+(21 mV) per rail at 1.25 times the block's power-virus power. The block's own
+share is its drop from its bumps, which static analysis gives in proportion to
+the current, and the package and the chip grid above the bumps must hold the
+rest at the same current. Section 10 gives both, and the current, for the
+last run.
+
+8 Views
+=======
+
+``make views`` writes the views of the final database into ``build/views``,
+and ``make handoff`` runs it and collects the hand-off into
+``build/handoff``. The Liberty models are written without the port drivers,
+which the timing model would otherwise count into every arc. The SDC views
+are written by the layout tool from the project's constraints, with every
+port delay resolved against its reference register, so they need none of the
+helpers that the source constraints call. The hand-off folder contains the
+files below.
+
+=========================  ======================================================
+entry                      content
+=========================  ======================================================
+``layout``                 GDS, abstract LEF, bump sites
+``netlist``                Verilog netlist without tap, fill and decap cells
+``liberty``                timing models at SS, TT and FF
+``parasitics``             SPEF at SS, TT and FF, from the sign-off run
+``constraints``            SDC of the functional and the shift mode
+``power``                  activity of the power-virus run and its summary
+``timing``                 worst paths, limit reports and slack table of both
+                           modes at every corner, from the sign-off run, and a
+                           table of the worst setup and hold slack
+``ir``                     voltage and current of both rails with their logs,
+                           and the IR maps of the grid before and after its
+                           last change
+``pins``                   pin order of each edge (section 6.2)
+``signoff_report.json``    report of the sign-off run
+``MANIFEST``               sign-off verdict, checksum of the final DEF against
+                           the signed-off one, and the size and SHA-256 of
+                           every file
+=========================  ======================================================
+
+The target stops if a file is missing, if an SDC view lacks the clock groups
+of section 2, or if the pin order files differ from the final DEF. It takes
+the sign-off run as it stands and records its verdict in the manifest.
+
+9 Estimates
+===========
+
+The SRAM macros (fakeram and fakeregfile) have a typical timing view only,
+which is used at every corner with twice the cell derate (10%), and their
+power is estimated. Every path into or out of an SRAM, every Liberty arc that
+passes a macro, the power and the IR drop are therefore estimates.
+
+The kit has one set of extraction rules, so the three SPEF files are the
+same and the corners differ in their cell libraries only. The Liberty views
+are timed on the layout tool's own extraction, not on the sign-off SPEF.
+
+10 Figures
+==========
+
+The figures below come from the whole sign-off run of run 16. They will be
+replaced by those of the release run.
+
+==========================================  ===========================  ====
+figure                                      value                        run
+==========================================  ===========================  ====
+sign-off verdict                            ``SIGNOFF PASS``             16
+worst setup slack, func, SS / TT / FF       +98.8 / +270.3 / +294.6 ps   16
+worst hold slack, func, SS / TT / FF        +14.3 / +10.9 / +4.9 ps      16
+worst setup slack, shift, SS / TT / FF      +950.5 / +965.8 / +973.1 ps  16
+worst hold slack, shift, SS / TT / FF       +14.3 / +10.9 / +4.9 ps      16
+mean core_clk insertion, SS / TT / FF       293.5 / 221.5 / 181.9 ps     16
+mean fab_clk insertion, SS / TT / FF        223.5 / 163.4 / 131.1 ps     16
+port register skew to the mean, SS          17.8 ps core, 9.2 ps fabric  16
+power-virus power, TT                       100.19 mW, 74.59 of it SRAM  16
+VDD drop, at virus power                    16.5 mV (2.35%)              16
+VDD drop, at 1.25 times                     20.6 mV (2.94%)              16
+VDD left to the package and chip grid       0.4 mV (0.06%)               16
+VSS drop, at virus power                    12.5 mV (1.78%)              16
+VSS drop, at 1.25 times                     15.6 mV (2.23%)              16
+VSS left to the package and chip grid       5.4 mV (0.77%)               16
+current a rail at 1.25 times virus power    179 mA, 36 mA a bump         16
+==========================================  ===========================  ====
+
+At run 16 the block takes nearly all of the VDD budget, so the package and
+chip grid above its VDD bumps can drop only 0.4 mV at 179 mA. Either the
+chip's VDD feed over the block must be close to ideal, or the block's share
+must be agreed anew.
+
+11 Open items
+=============
+
+The items below are measured weaknesses that no check covers. They are kept,
+with their figures, beside the sign-off configuration.
+
+======================  ======================================================
+item                    state
+======================  ======================================================
+global route            A few gcell edges stay one track over their capacity
+                        after hold repair, and the detailed route closes them
+                        with no violation.
+lookup in bank          A released task whose lookup is still in its bank has
+                        no latency limit of its own. The bench measures no
+                        excess over the seven-edge limit.
+virus lanes             Both wake lanes cannot be busy in every cycle at one
+                        dispatch a cycle, so the virus run has two completions
+                        in only part of its cycles.
+virus parked banks      Some banks count as busy while a parked lookup waits.
+                        Whether they read in every cycle must be taken from the
+                        activity of the power run.
+stray word              A lookup behind a weight stream waits longer than
+                        alone, which is measured with no bar.
+oldest first            A wait for a free window entry is not modelled in the
+                        readiness check.
+null task, second lane  A null task on the second wake lane is not yet tested,
+                        so one completion pick mutant survives.
+======================  ======================================================

@@ -1,0 +1,109 @@
+# ==============================================================================
+# handoff.mk                                hand-off folder for chip integration
+# ==============================================================================
+
+HANDOFF     := build/handoff
+SIGNOFF_RUN := build/signoff/$(TOP)
+PIN_ORDER   := doc/pins
+MODES       := func shift
+CORNERS     := SS TT FF
+RAILS       := VDD VSS
+
+TIMING_REPORTS := setup.rpt hold.rpt max_slew.rpt max_capacitance.rpt max_fanout.rpt \
+                  max_skew.rpt min_period.rpt min_pulse_width.rpt sta.tsv
+
+.PHONY: pin-order handoff
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# Rewrites the committed files from the current final DEF
+pin-order: $(BUILD)/6_final.def
+	python3 scripts/pin_order.py $< $(PIN_ORDER)
+
+# ------------------------------------------------------------------------------
+# Hand-off folder
+# ------------------------------------------------------------------------------
+
+HANDOFF_INPUTS = $(BUILD)/6_final.def $(BUILD)/bumps.csv \
+                 $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+                 $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(SIGNOFF_RUN)/parasitics/$(corner).spef) \
+                 $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
+                 $(SIGNOFF_RUN)/report.json $(SIGNOFF_RUN)/activity/activity.tcl scripts/virus_activity.py \
+                 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(addprefix $(SIGNOFF_RUN)/timing/$(mode)/$(corner)/,$(TIMING_REPORTS)))) \
+                 $(foreach rail,$(RAILS),$(addprefix $(SIGNOFF_RUN)/ir/$(rail).,voltage.csv current.csv log)) \
+                 doc/ir_before.png doc/ir_after.png
+
+# The sign-off run is taken as it stands, whatever its verdict, and the
+# verdict goes into the manifest. Only a missing file stops the target.
+handoff: views
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	    [ -f $$file ] || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; \
+	exit $$missing
+
+	@for mode in $(MODES); do \
+	    awk '{ if (sub(/\\$$/, "")) { line = line $$0 } else { print line $$0; line = "" } }' $(VIEWS)/$(TOP)_$$mode.sdc \
+	        | grep -E 'set_clock_groups .*-asynchronous' \
+	        | grep -q -E -- '-group [^-]*core_clk.*-group [^-]*fab_clk|-group [^-]*fab_clk.*-group [^-]*core_clk' \
+	        || { echo "handoff: $(VIEWS)/$(TOP)_$$mode.sdc has no asynchronous clock groups of core_clk and fab_clk"; exit 1; }; \
+	done
+
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/layout $(HANDOFF)/netlist $(HANDOFF)/liberty $(HANDOFF)/parasitics \
+	    $(HANDOFF)/constraints $(HANDOFF)/power $(HANDOFF)/timing $(HANDOFF)/ir
+
+	cp $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(BUILD)/bumps.csv $(HANDOFF)/layout/
+	cp $(VIEWS)/$(TOP).v $(HANDOFF)/netlist/
+	cp $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(HANDOFF)/liberty/
+	for corner in $(CORNERS); do \
+	    cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/parasitics/$(TOP)_$$corner.spef || exit 1; \
+	done
+	cp $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(HANDOFF)/constraints/
+
+	cp $(SIGNOFF_RUN)/activity/activity.tcl $(HANDOFF)/power/virus_activity.tcl
+	python3 scripts/virus_activity.py $(SIGNOFF_RUN)/activity/activity.tcl $(SIGNOFF_RUN)/report.json \
+	    --summary $(HANDOFF)/power/virus_activity.rst
+
+	@printf 'mode\tcorner\tsetup_ns\thold_ns\n' > $(HANDOFF)/timing/summary.tsv
+	for mode in $(MODES); do \
+	    for corner in $(CORNERS); do \
+	        mkdir -p $(HANDOFF)/timing/$$mode/$$corner; \
+	        cp $(addprefix $(SIGNOFF_RUN)/timing/$$mode/$$corner/,$(TIMING_REPORTS)) $(HANDOFF)/timing/$$mode/$$corner/ || exit 1; \
+	        awk -F'\t' -v mode=$$mode -v corner=$$corner \
+	            '$$1 == "worst" && $$2 == "max" { setup = $$3 } $$1 == "worst" && $$2 == "min" { hold = $$3 } \
+	             END { if (setup == "" || hold == "") exit 1; print mode "\t" corner "\t" setup "\t" hold }' \
+	            $(SIGNOFF_RUN)/timing/$$mode/$$corner/sta.tsv >> $(HANDOFF)/timing/summary.tsv \
+	            || { echo "handoff: no worst slack in timing/$$mode/$$corner/sta.tsv"; exit 1; }; \
+	    done; \
+	done
+
+	cp $(foreach rail,$(RAILS),$(addprefix $(SIGNOFF_RUN)/ir/$(rail).,voltage.csv current.csv log)) $(HANDOFF)/ir/
+	cp doc/ir_before.png doc/ir_after.png $(HANDOFF)/ir/
+
+	python3 scripts/pin_order.py $(BUILD)/6_final.def $(HANDOFF)/pins
+	@diff -r -q $(HANDOFF)/pins $(PIN_ORDER) \
+	    || { echo "handoff: the pin order in $(PIN_ORDER) is not that of $(BUILD)/6_final.def; run make pin-order"; exit 1; }
+
+	cp $(SIGNOFF_RUN)/report.json $(HANDOFF)/signoff_report.json
+
+	@{ \
+	    echo "$(TOP) hand-off"; \
+	    echo; \
+	    python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	        signed = report['inputs'].get('build/flow/6_final.def', 'not recorded'); \
+	        print('sign-off verdict   %s, release %s, not run: %s' % (report['verdict'], str(report['release']).lower(), ' '.join(report['not_run']) or 'none')); \
+	        print('signed-off DEF     %s' % signed); \
+	        print('handed-off DEF     %s, %s' % (sys.argv[2], 'the same' if signed == sys.argv[2] else 'NOT the signed-off one'))" \
+	        $(SIGNOFF_RUN)/report.json $$(sha256sum < $(BUILD)/6_final.def | cut -d' ' -f1); \
+	    echo "clock groups       core_clk and fab_clk asynchronous in $(foreach mode,$(MODES),$(TOP)_$(mode).sdc)"; \
+	    echo; \
+	    printf '%12s  %-64s  %s\n' bytes sha256 file; \
+	    (cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+	        printf '%12d  %s  %s\n' $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1) "$$file"; \
+	    done); \
+	} > $(HANDOFF)/MANIFEST.new && mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
+	@sed -n 3,6p $(HANDOFF)/MANIFEST
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
