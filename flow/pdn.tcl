@@ -2,11 +2,27 @@
 # pdn.tcl                                   power grid and supply bumps
 # ==============================================================================
 
-set flow_input $::env(FLOW_BUILD)/2_2_pins.odb
+# The planned grid, without the changes that the IR maps called for, is
+# built on the final database for the map before them.
+if {![info exists flow_input]} {
+    set flow_input $::env(FLOW_BUILD)/2_2_pins.odb
+}
+if {![info exists grid_variant]} {
+    set grid_variant final
+}
+set planned [expr {$grid_variant eq "planned"}]
 source flow/setup.tcl
 source flow/plan.tcl
 
 set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Supply nets
@@ -26,15 +42,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bump, and the straps are as wide as the deck's 1 um spacing between wide
 # straps allows. M7 straps repeat every 5.4 um, which halved the steps down
 # from M8 that a cell's current takes sideways.
-set wide 1.7
+set wide [expr {$planned ? 1.6 : 1.7}]
+set m7_pitch [expr {$planned ? 10.8 : 5.4}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $wide -spacing 1.0   -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $wide -spacing 1.0   -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [format %.3f [expr {$m7_pitch / 2 - 0.544}]] -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $wide -spacing [format %.3f [expr {2.7 - $wide}]] -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $wide -spacing [format %.3f [expr {2.7 - $wide}]] -pitch 5.4  -offset 1.0
 
 # Cut pitches above M6 keep the via arrays apart by the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -54,12 +71,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # and with them over the scoreboard banks alone a payload bank became the
 # worst point of VSS. The ring banks keep the core's M5, whose tracks the
 # pass-through bus needs.
-define_pdn_grid -name register_banks -voltage_domains CORE -macro \
-    -cells {fakeregfile_128x64 fakeregfile_64x64} \
-    -orient {R0 MY MX R180} -halo [list $plan(halo) $plan(halo) $plan(halo) $plan(halo)]
-add_pdn_stripe -grid register_banks -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 0.3
-add_pdn_connect -grid register_banks -layers {M4 M5}
-add_pdn_connect -grid register_banks -layers {M5 M6}
+if {!$planned} {
+    define_pdn_grid -name register_banks -voltage_domains CORE -macro \
+        -cells {fakeregfile_128x64 fakeregfile_64x64} \
+        -orient {R0 MY MX R180} -halo [list $plan(halo) $plan(halo) $plan(halo) $plan(halo)]
+    add_pdn_stripe -grid register_banks -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 0.3
+    add_pdn_connect -grid register_banks -layers {M4 M5}
+    add_pdn_connect -grid register_banks -layers {M5 M6}
+}
 
 # Every other macro's supply pins run on M4 and join the M5 straps above them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
@@ -112,7 +131,8 @@ for {set i 0} {25.0 + 50.0 * $i + $pad / 2 <= $die_ux} {incr i} {
             if {abs($strap_x - $x) > ($pad - $wide) / 2 || $strap_ly > $y - $pad / 2 || $strap_uy < $y + $pad / 2} {
                 continue
             }
-            foreach dy {-7.2 -5.4 -3.6 -1.8 0.0 1.8 3.6 5.4 7.2} {
+            set offsets [expr {$planned ? {-6.0 0.0 6.0} : {-7.2 -5.4 -3.6 -1.8 0.0 1.8 3.6 5.4 7.2}}]
+            foreach dy $offsets {
                 dict lappend points $name [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
             }
             incr covered
@@ -128,4 +148,8 @@ dict for {name list} $points {
 }
 close $sources
 
-flow_save 2_3_pdn
+if {[info exists grid_output]} {
+    write_def $grid_output
+} else {
+    flow_save 2_3_pdn
+}

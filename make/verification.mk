@@ -104,3 +104,33 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \
 	$(MAKE) power-margin || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Records of a whole sign-off run
+# ------------------------------------------------------------------------------
+
+.PHONY: ir-before ir-maps critical-paths
+
+SIGNOFF_RUN   ?= build/signoff/$(TOP)
+IR_BEFORE     := build/ir_before
+IR_BEFORE_RUN := build/signoff/ir_before
+
+# The final netlist and placement under the grid as planned. Its IR check is
+# expected to miss, so only missing drop files stop the map.
+$(IR_BEFORE)/6_final.def: $(BUILD)/6_final.def flow/pdn.tcl flow/grid_planned.tcl
+	@mkdir -p $(IR_BEFORE)
+	GRID_DB=$(BUILD)/6_final.odb FLOW_BUILD=$(IR_BEFORE) $(LAYOUT) flow/grid_planned.tcl > $(IR_BEFORE)/grid.log 2>&1
+
+ir-before: $(IR_BEFORE)/6_final.def
+	-signoff run signoff/$(TOP)_planned_grid.toml --only ir -j $(SIGNOFF_JOBS) --out $(IR_BEFORE_RUN)
+
+# Both maps on one scale, each with the feed points of its own grid
+ir-maps:
+	python3 scripts/ir_map.py $(IR_BEFORE_RUN) doc/ir_before.png build/signoff/ir_before.rst \
+	    --bumps $(BUILD)/bumps.csv --sources signoff/$(TOP)_planned_grid.toml --title "grid as planned"
+	python3 scripts/ir_map.py $(SIGNOFF_RUN) doc/ir_after.png build/signoff/ir_after.rst \
+	    --bumps $(BUILD)/bumps.csv --sources $(SIGNOFF_CONFIG) --title "final grid"
+
+critical-paths:
+	PATHS_RUN=$(SIGNOFF_RUN) PATHS_OUT=build/signoff/critical_paths.rst \
+	    openroad -no_splash -no_init -exit scripts/critical_paths.tcl
