@@ -109,7 +109,7 @@ signoff: gds views $(BUILD)/6_final.v
 # Records of a whole sign-off run
 # ------------------------------------------------------------------------------
 
-.PHONY: ir-before ir-maps critical-paths
+.PHONY: ir-before ir-maps hold-buffers critical-paths
 
 SIGNOFF_RUN   ?= build/signoff/$(TOP)
 IR_BEFORE     := build/ir_before
@@ -130,6 +130,10 @@ ir-maps:
 	    --bumps $(BUILD)/bumps.csv --sources signoff/$(TOP)_planned_grid.toml --title "grid as planned"
 	python3 scripts/ir_map.py $(SIGNOFF_RUN) doc/ir_after.png build/signoff/ir_after.rst \
 	    --bumps $(BUILD)/bumps.csv --sources $(SIGNOFF_CONFIG) --title "final grid"
+
+# Hold buffers of a database by the class of endpoint that they serve
+hold-buffers: $(DB)
+	HOLD_DB=$(DB) $(LAYOUT) scripts/hold_buffers.tcl | grep "^hold_buffers"
 
 critical-paths:
 	PATHS_RUN=$(SIGNOFF_RUN) PATHS_OUT=build/signoff/critical_paths.rst \
