@@ -265,6 +265,20 @@ while {abs($east - $west) > 8.0 && $index < 4} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock buffer spacing
+# ------------------------------------------------------------------------------
+
+# Clock buffers switch every cycle and the tree builder packs a cluster's
+# buffers side by side, which made a west leaf buffer the worst point of VDD
+# in the virus run. Each clock buffer keeps a few free sites on both sides.
+set clock_buffers [lmap inst [$block getInsts] {
+    if {[regexp {^(clkbuf_|core_clk_|sram_clock_)} [$inst getName]]} { $inst getName } else continue
+}]
+set_placement_padding -instances [get_cells $clock_buffers] -left $plan(clock_padding) -right $plan(clock_padding)
+detailed_placement
+puts "Clock: [llength $clock_buffers] clock buffers spaced by $plan(clock_padding) sites"
+
+# ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
 

@@ -18,6 +18,7 @@ array set plan {
     band_fill       0.55
     select_width    8.0
     select_height   40.0
+    clock_padding   4
     scan_stripe     5.0
     scan_balance    1.10
     link_fill       0.48
