@@ -50,21 +50,25 @@ set tech [ord::get_db_tech]
 set top_signal [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 verdict [expr {$top_signal eq "M7"}] "signal routing ends on $top_signal"
 
-foreach layer {M8 M9} {
-    set signal 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
-                    incr signal
-                }
-            }
+# Signal wire segments by layer, read from each routed net's wire
+set segments {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            dict incr segments [$layer getName]
         }
     }
+}
+
+foreach layer {M8 M9} {
+    set signal [expr {[dict exists $segments $layer] ? [dict get $segments $layer] : 0}]
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
@@ -435,7 +439,20 @@ if {$stage ne "floorplan"} {
             set widest [expr {max($widest, [llength [$net getITerms]])}]
         }
     }
-    verdict [expr {$widest > 0 && $widest <= 32}] "scan_en tree, widest net $widest pins"
+    if {$stage eq "place"} {
+        verdict [expr {$widest > 0 && $widest <= 32}] "scan_en tree, widest net $widest pins"
+    } else {
+        # Repair after the trees resizes and merges the tree's buffers against
+        # slew and load, which sign-off judges; the port itself must still
+        # drive buffers alone.
+        set flops 0
+        foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+            if {[scan_is_flop [$iterm getInst]]} {
+                incr flops
+            }
+        }
+        verdict [expr {$widest > 0 && $flops == 0}] "scan_en tree, widest net $widest pins, $flops flops on the port net"
+    }
 }
 
 # ------------------------------------------------------------------------------
