@@ -286,6 +286,28 @@ run prints ``FIGURE sustained_tasks_per_cycle`` over its steady-state window,
 and the specification's bar is 0.99. The ``hotbank`` run holds one bank above
 the condition and checks that decode slows and no wake is lost.
 
+6.3 Measured waits
+------------------
+
+Two waits have no limit of their own. The bench prints them as figures on
+every run and no bar applies to them. The figures below are those of the
+sign-off run.
+
+=====================================  ========================================  ===============
+case                                   figure                                    bench run
+=====================================  ========================================  ===============
+a released task whose lookup is        link register loaded at edge 20 at        ``+test=latency``
+still in its bank                      worst, 0 edges after the later of the
+                                       seven-edge limit and its lookup alone
+a lookup of word 9 of bank 0 behind    15 edges longer than alone, with          ``+test=hotbank``
+a weight stream in that bank           ``host_ready`` low for 7 edges and no
+                                       dispatch for 14 edges
+=====================================  ========================================  ===============
+
+The second case follows from the merge rule of section 6.2. A bank that is
+saturated by updates of one word serves a lookup of another word only when
+the updates pause, which the sustained workload never causes.
+
 7 Size
 ======
 
@@ -727,11 +749,21 @@ the previous cycle awaiting refill, the ring loading while it drains, and
 fresh random pass-through data every fabric cycle. Dispatch is one task a
 cycle, so completions average at most one a cycle and both lanes cannot be
 busy every cycle in steady state. The engines therefore hold completions and
-release them in bursts. Legal traffic at one task a cycle names at most about
-six banks a cycle, so not every bank can be busy every cycle. The run reports
-what it reached: one completion a cycle, two in 27% of cycles, 4.65 banks a
-cycle, and a backlog of 405 tasks between the host and dispatch (figures of
-the ``virus`` run in the sign-off bench check, ``make bench``).
+release them in bursts.
+
+A bank selects at most one word a cycle, reading it in the select cycle and
+writing it one cycle later, so the bound is a read and a write in every cycle
+of every bank. Work that moves tasks is at most six accesses a cycle: three
+lookups of one task and, on average, the three updates of one completion, so
+at one task a cycle six banks at most can be kept busy by flowing work. The
+virus keeps the other two busy with a parked destination lookup each. Such a
+lookup waits for the readers of its word and is retried in every cycle
+without an update, and a second lookup queued behind it in the same bank
+makes the select stage alternate between the two, so the bank selects in
+every cycle. With all eight banks busy this way, the virus still dispatches
+one task a cycle. The bench cannot see inside the banks, so the share of
+cycles with each bank's read and write enabled is read from the activity of
+the power run (``scripts/virus_activity.py``, section 13).
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Mutant
 testing applies from the first landing whose testbench passes and coverage

@@ -64,7 +64,7 @@ handoff: views
 	cp $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(HANDOFF)/constraints/
 
 	cp $(SIGNOFF_RUN)/activity/activity.tcl $(HANDOFF)/power/virus_activity.tcl
-	python3 scripts/virus_activity.py $(SIGNOFF_RUN)/activity/activity.tcl $(SIGNOFF_RUN)/report.json \
+	python3 scripts/virus_activity.py $(SIGNOFF_RUN)/activity/activity.tcl --figures $(SIGNOFF_RUN)/report.json \
 	    --summary $(HANDOFF)/power/virus_activity.rst
 
 	@printf 'mode\tcorner\tsetup_ns\thold_ns\n' > $(HANDOFF)/timing/summary.tsv

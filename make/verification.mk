@@ -103,6 +103,9 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) figures || status=1; \
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \
 	$(MAKE) power-margin || status=1; \
+	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
+	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
+	    --summary build/signoff/virus_activity.rst || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

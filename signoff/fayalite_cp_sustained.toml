@@ -57,7 +57,10 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # The SRAM estimates of the virus run, so that the two runs differ in the
 # workload alone
+# Activity counts over the window of the throughput figure
 [power]
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
 workload                       = "test=sustained"
 macro_mw.fakeram_256x128       = 3.0
 macro_mw.fakeregfile_128x64    = 2.0

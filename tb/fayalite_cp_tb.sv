@@ -1065,6 +1065,19 @@ module fayalite_cp_tb;
     push_config(OPCODE_CREDITS, 32'h8888_8888);
     wait_idle(500, "credits");
     set_engines(3, 6, 0, 0, 0, 0, 0);
+
+    // The power run reads the same window as the rate below
+    fork
+      begin
+        while (dispatch_edges.size() <= 400)
+          tick();
+        $display("FIGURE sustained_start_ns %0.1f", $realtime);
+        while (dispatch_edges.size() <= 2800)
+          tick();
+        $display("FIGURE sustained_end_ns %0.1f", $realtime);
+      end
+    join_none
+
     push_chains(3200, 48, 32, 0);
     wait_idle(12000, "sustained stream");
     rate = dispatch_rate(400, 2800);
@@ -1075,8 +1088,11 @@ module fayalite_cp_tb;
 
   // Banks 6 and 7 each hold a parked destination lookup: a reader is kept on
   // vec1, a first writer waits for it in the window, and the lookup of a
-  // second writer waits in the bank. Task i of the stream names banks 0 to 2
-  // for even i and 3 to 5 for odd i. The host fills the ring and the window
+  // second writer waits in the bank. A lookup of word 27 queues behind it, so
+  // that the bank selects the blocked lookup and the one behind it in turn
+  // and reads and writes in every cycle. Word 27 is the complement of word
+  // 100, so every address bit toggles. Task i of the stream names banks 0 to
+  // 2 for even i and 3 to 5 for odd i. The host fills the ring and the window
   // behind a held gate task first, so that both stay full while tasks then
   // flow at one a cycle. The sets stay in step only with a fixed engine
   // latency, which is 10 edges, so that the updates of one set meet the
@@ -1086,7 +1102,7 @@ module fayalite_cp_tb;
   task automatic test_virus();
     int     gate, gate_buffer, chains;
     int     parked_readers[$];
-    int     parked_writers[$];
+    int     parked[$];
     longint start_edge;
     real    edges;
 
@@ -1108,8 +1124,9 @@ module fayalite_cp_tb;
       engines[7].kept.push_back(reader);
       parked_readers.push_back(reader);
       wait_dispatched(reader, 400, "virus parked reader");
-      parked_writers.push_back(push_task(6, x));
-      parked_writers.push_back(push_task(6, x));
+      parked.push_back(push_task(6, x));
+      parked.push_back(push_task(6, x));
+      parked.push_back(push_task(6, buffer_id(bank, 27, 1)));
       parked_reader[bank] = reader;
     end
 
@@ -1149,10 +1166,10 @@ module fayalite_cp_tb;
     $display("FIGURE virus_banks_per_cycle %0.2f", real'(stat_banks) / edges);
     $display("FIGURE virus_waiting_lookup_banks_per_cycle %0.2f", real'(stat_waiting_banks) / edges);
     $display("FIGURE virus_busy_banks_per_cycle %0.2f", real'(stat_busy_banks) / edges);
-    foreach (parked_writers[i])
-      if (model.tasks[parked_writers[i]].dispatch_edge >= 0)
-        bench_fail($sformatf("virus: parked writer %0d dispatched while the reader it waits for runs",
-                             parked_writers[i]));
+    foreach (parked[i])
+      if (model.tasks[parked[i]].dispatch_edge >= 0)
+        bench_fail($sformatf("virus: parked task %0d dispatched while the reader that holds its bank runs",
+                             parked[i]));
     foreach (parked_readers[i])
       release_task(parked_readers[i]);
     wait_idle(8000, "virus stream");
@@ -1193,6 +1210,7 @@ module fayalite_cp_tb;
     real rate;
     push_config(OPCODE_CREDITS, 32'h8888_8888);
     wait_idle(500, "credits");
+    pool_burst_on_last_slot();
     set_engines(3, 8, 0, 0, 0, 0, 0);
     oldest_first_on = 0;
     for (int w = 0; w < 12; w++) begin
@@ -1284,6 +1302,59 @@ module fayalite_cp_tb;
                edges[0], edges[1], edges[2], edges[3], edges[4], edges[5]);
     engines_release_all();
     wait_idle(600, "pair spacing");
+  endtask
+
+  // A burst of six updates reaches the bank 7 pool in the cycle that merges
+  // slot 4, the last slot of a burst of five. It must go to the free slots
+  // and leave the merged one alone. The case runs first in the run, so the
+  // pick starts at link 0 and the pool's round-robin at slot 0: dma0 and dma1
+  // fill slots 0 to 4 with updates of entry 0, and the pair on mtx0 and mtx1,
+  // all entry 1, is taken once only slots 3 and 4 are left. Slot 4 holds the
+  // reader update of dma1's second source, and a writer of that buffer must
+  // then run.
+  task automatic pool_burst_on_last_slot();
+    int    first[2];
+    int    second[2];
+    int    followers[$];
+    int    buffers[$];
+    string where;
+    where = "pool burst on its last slot";
+    set_engines(1, 1, 0, 0, 0, 0, 1);
+    first[0]  = push_task(0, buffer_id(7, 60, 0), buffer_id(7, 61, 0), buffer_id(7, 62, 0));
+    first[1]  = push_task(1, buffer_id(3, 60, 0), buffer_id(7, 63, 0), buffer_id(7, 64, 0));
+    second[0] = push_task(2, buffer_id(7, 65, 1), buffer_id(7, 66, 1), buffer_id(7, 67, 1));
+    second[1] = push_task(3, buffer_id(7, 68, 1), buffer_id(7, 69, 1), buffer_id(7, 70, 1));
+    foreach (first[k]) begin
+      wait_dispatched(first[k], 400, where);
+      wait_dispatched(second[k], 400, where);
+    end
+    tick(40);
+
+    release_task(first[0]);
+    release_task(first[1]);
+    tick(2);
+    release_task(second[0]);
+    release_task(second[1]);
+    foreach (first[k]) begin
+      wait_completed(first[k], 400, where);
+      wait_completed(second[k], 400, where);
+    end
+    if (model.tasks[first[0]].completion_edge != model.tasks[first[1]].completion_edge ||
+        model.tasks[second[0]].completion_edge != model.tasks[second[1]].completion_edge)
+      bench_fail($sformatf("%s: the pairs were not taken on one edge each", where));
+
+    // a writer of every source and a reader of every destination
+    for (int w = 61; w <= 70; w++)
+      if (w != 65 && w != 68)
+        buffers.push_back(buffer_id(7, w, w < 65 ? 0 : 1));
+    foreach (buffers[i])
+      followers.push_back(push_task(4 + i % 4, buffers[i]));
+    followers.push_back(push_task(4, buffer_id(5, 60, 0), buffer_id(7, 60, 0)));
+    followers.push_back(push_task(5, buffer_id(5, 61, 0), buffer_id(3, 60, 0)));
+    followers.push_back(push_task(6, buffer_id(5, 62, 0), buffer_id(7, 65, 1)));
+    followers.push_back(push_task(7, buffer_id(5, 63, 0), buffer_id(7, 68, 1)));
+    wait_dispatched_releasing(followers, 400, where);
+    wait_idle(600, where);
   endtask
 
   // Every task of a stream reads the weight buffer, so that bank 0 serves an
@@ -1702,10 +1773,11 @@ module fayalite_cp_tb;
 
   // A null task with a good source and a good destination waits at the head
   // of the null-task queue behind a full response path, beside one
-  // completion on vec1. It holds tag 96, because 85 held tasks, the task of
-  // that completion and ten null tasks that fill the response queue and both
-  // response registers come first. Its read and its write must both be
-  // released.
+  // completion on vec1. It holds tag 96, because 89 held tasks, the task of
+  // that completion and six null tasks that fill the response path come
+  // first. When the path frees, the pick puts vec1 on the first lane and the
+  // null task on the second, so its in-flight row is read through the second
+  // lane's tag select. Its read and its write must both be released.
   task automatic null_beside_completion();
     int fillers[$];
     int late[$];
@@ -1713,7 +1785,7 @@ module fayalite_cp_tb;
     string where;
     where = "null task beside a completion";
     set_engines(1, 1, 0, 0, 0, 0, 1);
-    for (int i = 0; i < 85; i++)
+    for (int i = 0; i < 89; i++)
       fillers.push_back(push_task(i % 6, buffer_id(i % 8, 100 + i / 8, 1)));
     foreach (fillers[i])
       wait_dispatched(fillers[i], 400, where);
@@ -1722,7 +1794,7 @@ module fayalite_cp_tb;
 
     resp_mode   = 3;
     resp_forced = 0;
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 6; i++) begin
       int d;
       d = buffer_id(i % 8, 122 + i / 8, 0);
       void'(push_raw(i % 8, 0, 0, 0, d, host_version[d] + 2, 0, 0, 0, 0));
