@@ -362,7 +362,94 @@ held, the plan or the specification was corrected.
      - low
      - One fabric chain and fifteen core chains would shorten the longest
        chain by 91 flops.
-     - Not taken: the two fabric bands lie at the north and south edges,
-       and one chain through both would cross the die. The fabric flops
-       keep two chains.
-     - scan shift simulation
+     - First not taken, because one chain through both fabric bands crosses
+       the die. Taken with L3 of section 4: the shift time follows the
+       longest chain, and one crossing costs no timing at 100 MHz.
+     - scan shift simulation, floorplan check
+
+4 Closure review of the frozen outline
+======================================
+
+The routed and signed-off design of run 16 was read for what a chip team
+needs at hand-off: its records, pending list, constraints, flow scripts,
+layout picture and IR maps. No flow was run for the review. The findings and
+their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - medium
+     - 11,027 hold buffers after the trees, 11% of the placed instances.
+       The chains were stitched by location before the trees, so chain
+       neighbours sat on different gated branches (2,168 SI pins short of
+       hold before repair).
+     - The clock-tree stage stitches the chains again in the order of a
+       depth-first walk through each tree. Port hold budgets unchanged.
+     - runs 17 and 18: 14,333 hold buffers (9,678 on SI pins) fell to
+       5,153 (263), instances from 99,722 to 90,620; scan shift simulation
+       and equivalence on the reordered netlist
+   * - L2
+     - medium
+     - Three gcell edges over capacity after repair, closed only by the
+       detailed router.
+     - The cause lay at the ring pair's south corners, not at the hold
+       buffers: the cells that select between the ring banks' read data sat
+       under the east bank's corner. They are placed in a region east of
+       the pair at mid height, and the route stage allows no overflow.
+     - run 18: 0 overflow before and after repair; every later run
+   * - L3
+     - low
+     - Chains of 1,176 and 514 flops, the longest 2.29 times the shortest.
+     - Fifteen core chains of 1,097 or 1,098 flops and one fabric chain of
+       1,029 (ratio 1.07). The floorplan check holds the ratio to 1.10 and
+       fails the old split.
+     - floorplan check at placement and on the final database, scan shift
+       simulation (1,098 shift cycles)
+   * - L4
+     - medium
+     - No SDC stated that ``fab_clk`` is asynchronous to ``core_clk``, and
+       the integration SDC is read with the chip's other clocks.
+     - The SDC views of both modes declare the clocks asynchronous, from
+       ``constraints/common/integration.sdc``. In the sign-off modes the
+       groups matched no path, since none crosses, and sign-off failed them
+       as exceptions without effect; the modes state the reason instead.
+     - SDC views of ``make views`` and ``make handoff`` (checked there);
+       CI's early sign-off
+   * - L5
+     - low
+     - No record listed a timing path, so the architecture's loops could
+       not be seen to hold their margin.
+     - ``make critical-paths`` lists the ten worst setup paths per clock
+       and mode at SS and the ten worst hold paths at FF, by unit, from the
+       sign-off run's parasitics, and the worst slack per clock from the
+       run's own figures.
+     - release run record
+   * - L6
+     - medium
+     - The mutant of the second-lane completion pick (completion.sv line
+       282) survived.
+     - The null task beside a vec1 completion now reaches the second lane.
+     - ``+test=errors``; mutants 30 of 30
+   * - L7
+     - medium
+     - Banks 6 and 7 counted as busy while parked, without evidence that
+       they read.
+     - The virus parks a second lookup behind each parked destination, so
+       the bank selects every cycle. The power run counts over the virus
+       window, and ``scripts/virus_activity.py`` reads each bank's enables
+       from that activity.
+     - every bank reads and writes in 100% of the virus window
+   * - L8
+     - low
+     - Pending rows gave figures without the requirement missed, and some
+       missed nothing.
+     - Each row names its requirement and the size of the miss. The two
+       measured waits moved to the plan's latency section.
+     - ``signoff/pending``

@@ -60,6 +60,7 @@ switch $job {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $views/$top.spef
         read_spef $views/$top.spef
+        read_sdc constraints/common/integration.sdc
         write_sdc $views/${top}_func.sdc
         write_abstract_lef -bloat_occupied_layers $views/$top.lef
         write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER* DECAP*} $views/$top.v
@@ -67,6 +68,7 @@ switch $job {
     shift {
         read_sdc constraints/shift.sdc
         read_spef $views/$top.spef
+        read_sdc constraints/common/integration.sdc
         write_sdc $views/${top}_shift.sdc
     }
     default {
