@@ -298,60 +298,54 @@ are timed on the layout tool's own extraction, not on the sign-off SPEF.
 10 Figures
 ==========
 
-The figures below come from the whole sign-off run of run 16. They will be
-replaced by those of the release run.
+The figures below come from the release sign-off, run 20 (commit 01077e3).
 
 ==========================================  ===========================  ====
 figure                                      value                        run
 ==========================================  ===========================  ====
-sign-off verdict                            ``SIGNOFF PASS``             16
-worst setup slack, func, SS / TT / FF       +98.8 / +270.3 / +294.6 ps   16
-worst hold slack, func, SS / TT / FF        +14.3 / +10.9 / +4.9 ps      16
-worst setup slack, shift, SS / TT / FF      +950.5 / +965.8 / +973.1 ps  16
-worst hold slack, shift, SS / TT / FF       +14.3 / +10.9 / +4.9 ps      16
-mean core_clk insertion, SS / TT / FF       293.5 / 221.5 / 181.9 ps     16
-mean fab_clk insertion, SS / TT / FF        223.5 / 163.4 / 131.1 ps     16
-port register skew to the mean, SS          17.8 ps core, 9.2 ps fabric  16
-power-virus power, TT                       100.19 mW, 74.59 of it SRAM  16
-VDD drop, at virus power                    16.5 mV (2.35%)              16
-VDD drop, at 1.25 times                     20.6 mV (2.94%)              16
-VDD left to the package and chip grid       0.4 mV (0.06%)               16
-VSS drop, at virus power                    12.5 mV (1.78%)              16
-VSS drop, at 1.25 times                     15.6 mV (2.23%)              16
-VSS left to the package and chip grid       5.4 mV (0.77%)               16
-current a rail at 1.25 times virus power    179 mA, 36 mA a bump         16
+sign-off verdict                            ``SIGNOFF PASS``             20
+worst setup slack, func, SS / TT / FF       +107.3 / +278.4 / +300.6 ps  20
+worst hold slack, func, SS / TT / FF        +28.2 / +15.0 / +7.5 ps      20
+worst setup slack, shift, SS / TT / FF      +952.9 / +968.3 / +975.5 ps  20
+worst hold slack, shift, SS / TT / FF       +28.2 / +15.0 / +7.5 ps      20
+fab_clk setup slack, func, SS               +238.9 ps                    20
+mean core_clk insertion, SS / TT / FF       290.8 / 220.6 / 181.8 ps     20
+mean fab_clk insertion, SS / TT / FF        178.1 / 131.1 / 105.9 ps     20
+port register skew to the mean, SS          18.4 ps, worst of both       20
+power-virus power, TT                       103.00 mW, 74.75 of it SRAM  20
+VDD drop, at virus power                    15.7 mV (2.249%)             20
+VDD drop, at 1.25 times                     19.7 mV (2.81%)              20
+VDD left to the package and chip grid       1.3 mV (0.19%)               20
+VSS drop, at virus power                    14.7 mV (2.100%)             20
+VSS drop, at 1.25 times                     18.4 mV (2.63%)              20
+VSS left to the package and chip grid       2.6 mV (0.37%)               20
+current a rail at 1.25 times virus power    184 mA, 37 mA a bump         20
 ==========================================  ===========================  ====
 
-At run 16 the block takes nearly all of the VDD budget, so the package and
-chip grid above its VDD bumps can drop only 0.4 mV at 179 mA. Either the
-chip's VDD feed over the block must be close to ideal, or the block's share
-must be agreed anew.
+The block takes most of the IR budget, so the package and chip grid above its
+bumps can drop only 1.3 mV on VDD and 2.6 mV on VSS at 184 mA. Either the
+chip's feed over the block must be close to ideal, or the block's share must
+be agreed anew; a VDD bump in the north-west of the block would lower its
+own drop most (run 19).
 
 11 Open items
 =============
 
-The items below are measured weaknesses that no check covers. They are kept,
-with their figures, beside the sign-off configuration.
+The items below stay open at release 1.0. They are kept, with their figures,
+beside the sign-off configuration.
 
 ======================  ======================================================
 item                    state
 ======================  ======================================================
-global route            A few gcell edges stay one track over their capacity
-                        after hold repair, and the detailed route closes them
-                        with no violation.
-lookup in bank          A released task whose lookup is still in its bank has
-                        no latency limit of its own. The bench measures no
-                        excess over the seven-edge limit.
 virus lanes             Both wake lanes cannot be busy in every cycle at one
                         dispatch a cycle, so the virus run has two completions
-                        in only part of its cycles.
-virus parked banks      Some banks count as busy while a parked lookup waits.
-                        Whether they read in every cycle must be taken from the
-                        activity of the power run.
-stray word              A lookup behind a weight stream waits longer than
-                        alone, which is measured with no bar.
-oldest first            A wait for a free window entry is not modelled in the
-                        readiness check.
-null task, second lane  A null task on the second wake lane is not yet tested,
-                        so one completion pick mutant survives.
+                        in 25% of its cycles.
+oldest first            The bench's check of the select order allows 32 edges
+                        for a wait for a free window entry, which it does not
+                        model.
+gate enable mutant      One control mutant, of a clock-gate enable in
+                        scoreboard bank 7, survives. No legal input reaches
+                        the state in which it differs.
+VDD drop                Above the 2.2% aim, below the 2.4% limit, in the
+                        north-west scoreboard rows (section 7).
 ======================  ======================================================

@@ -601,6 +601,14 @@ straps on M8 and M9 for power only, with via stacks at every crossing (M7
 straps 0.544 um wide, M8 and M9 straps 1.6 um). The macros connect through M5
 over their M4 supply stripes.
 
+As built on the frozen 248.4 x 124.2 um outline, the array holds i = 0 to 4
+and ten sites, five a rail. The grid changes that the IR maps called for are
+M8 and M9 straps 1.7 um wide, M7 straps every 5.4 um, feed points every
+1.8 um along each strap under a pad, M5 straps every 1.35 um and M7 straps
+every 2.7 um over the register-file banks, and clock buffers kept four sites
+apart (runs 14 to 16 and 19). The grid as planned is still built by the grid
+script for the map before these changes.
+
 The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power-virus power.
 Static drop is linear in current, so the bar is 21 / 1.25 = 16.8 mV, or 2.4%,
 at the virus power itself. Power and drop are taken at the typical corner,

@@ -33,6 +33,12 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 15a   grid trial, 2 um M8 and M9   +83.2       0          +3.7       3         134      n/a        n/a
 15b   grid trial, dense M5 banks   +65.6       0          +5.8       6         134      n/a        n/a
 16    final grid, whole sign-off   +98.8       0          +4.9       3         0        20,639     99,710
+17    scan chains by clock leaf    +71.7       0          +8.4       3         0        not kept   91,177
+18    ring read select region      +73.2       0          +8.5       0         0        not kept   90,608
+19a   clock buffer spacing         +85.9       0          +8.4       0         0        19,944     90,827
+19    M7 over register banks       +83.6       0          +8.1       0         0        19,885     90,348
+19c   M7 over the whole core       stopped     n/a        n/a        1         n/a      19,857     90,193
+20    release, whole sign-off      +107.3      0          +7.5       0         0        19,896     90,450
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -44,5 +50,8 @@ their ECO stage found nothing to repair, so ``6_final`` is the routed
 database. Runs 13 and 16 give the whole sign-off run's slack (setup at
 SS, hold at FF, both modes), the others the flow's. The DRC column of the
 grid trials counts the router's spacing faults between their 2 um straps.
-Records: runs 07 to 12 (global route overflow), run 13 (first whole
-sign-off), runs 14 to 16 (power grid and IR) and run 16 (final sign-off).
+Runs 17 to 19 give the flow's figures and its placed instance count, and
+run 20 sign-off's slack and placed cells with the flow's area. Records: runs 07 to 12
+(global route overflow), run 13 (first whole sign-off), runs 14 to 16 (power
+grid and IR), run 16 (sign-off), runs 17 and 18 (scan order and ring select),
+run 19 (IR hot spots) and run 20 (release sign-off).

@@ -2,31 +2,33 @@ name,figure,value
 fayalite_cp,bench_hotbank_stray_dispatch_gap_edges,14
 fayalite_cp,bench_hotbank_stray_host_stall_edges,7
 fayalite_cp,bench_hotbank_stray_lookup_wait_edges,15
-fayalite_cp,bench_hotbank_tasks_per_cycle,0.2174
+fayalite_cp,bench_hotbank_tasks_per_cycle,0.2152
 fayalite_cp,bench_latency_lookup_alone_edges,14
 fayalite_cp,bench_latency_lookup_in_bank_worst_excess_edges,0
 fayalite_cp,bench_latency_lookup_in_bank_worst_link_edge,20
+fayalite_cp,bench_sustained_end_ns,3739.3
+fayalite_cp,bench_sustained_start_ns,739.3
 fayalite_cp,bench_sustained_tasks_per_cycle,1
 fayalite_cp,bench_tagpool_peak_tasks_in_flight,128
-fayalite_cp,bench_virus_backlog_tasks,408.9
+fayalite_cp,bench_virus_backlog_tasks,410.9
 fayalite_cp,bench_virus_banks_per_cycle,5.13
 fayalite_cp,bench_virus_busy_banks_per_cycle,7.13
 fayalite_cp,bench_virus_completions_per_cycle,1
-fayalite_cp,bench_virus_end_ns,4534.3
-fayalite_cp,bench_virus_start_ns,1284.3
+fayalite_cp,bench_virus_end_ns,4536.8
+fayalite_cp,bench_virus_start_ns,1286.8
 fayalite_cp,bench_virus_tasks_per_cycle,1
 fayalite_cp,bench_virus_two_completion_cycles_pct,25
 fayalite_cp,bench_virus_waiting_lookup_banks_per_cycle,2
-fayalite_cp,cell_area_um2,14952.7
+fayalite_cp,cell_area_um2,14210.3
 fayalite_cp,core_area_um2,29260.3
 fayalite_cp,die_area_um2,30851.3
 fayalite_cp,excepted_endpoints,8
 fayalite_cp,exceptions,6
-fayalite_cp,hold_slack_ns,0.004941
+fayalite_cp,hold_slack_ns,0.007476
 fayalite_cp,max_delays_ns,2.25
 fayalite_cp,period_ns,1.25
-fayalite_cp,power_mw,100.187
-fayalite_cp,setup_slack_ns,0.098838
+fayalite_cp,power_mw,103.003
+fayalite_cp,setup_slack_ns,0.107286
 fayalite_cp,synth_cells,73281
 fayalite_cp,timed_endpoints,76186
-fayalite_cp,wire_length_um,955833
+fayalite_cp,wire_length_um,961517
