@@ -274,6 +274,141 @@ host word while a configuration packet  ``host_ready`` is low until the packet
 waits                                   is acknowledged
 ======================================  ========================================
 
+5.7 Age order
+-------------
+
+The select grants at most one task a cycle, the oldest eligible task in
+decode order. Eligibility is stated below in terms of the ports, so that a
+bench can judge every grant from outside the block. All edges are
+``core_clk`` edges, numbered as in section 1.
+
+5.7.1 Grant timing
+^^^^^^^^^^^^^^^^^^
+
+A task whose word is sampled on its link at edge n was granted at edge n-3.
+The grant is decided from the ready bits loaded at edge n-4 and the credit
+counts after edge n-4, as the table below gives.
+
+=========  ===========================================================
+edge       event for a task sampled on its link at edge n
+=========  ===========================================================
+n-4        ready bit loaded, credit counts read by the grant
+n-3        grant, engine credit taken
+n-2        payload read
+n-1        task link output register loaded
+n          task word sampled by the engine
+=========  ===========================================================
+
+A task is eligible for the grant of edge n-3 if it has not been granted, its
+ready bit was loaded at edge n-4 or earlier, and its engine holds at least
+one credit after edge n-4. The task granted is the oldest eligible one. A
+null task is eligible with room in the null-task queue, which the ports do
+not show, so null tasks are not judged, although they take part in the
+order.
+
+5.7.2 Ready edge
+^^^^^^^^^^^^^^^^
+
+The ready bit of a task is loaded at the later of two edges: one edge after
+the last of its lookup results has returned to the window, and one edge after
+the wake lane of every task that it waits for (section 5.2). A wake lane
+carries a completion from the link buffer to the window. A completion sampled
+at edge c takes a lane at edge c+1 at the earliest, so a task that it
+releases is ready from edge c+2, its link register is loaded at edge c+5 as
+in section 10, and its word is sampled at edge c+6. A null task
+takes a lane four edges after its own ready bit is loaded at the earliest,
+so its waiters are ready five edges after it.
+
+Lookups enter a bank queue in decode order and leave it in the same order.
+The ready bit of a task is loaded 10 edges after its host word was taken at
+the earliest. Decode starts a task only while a tag is free (section 5.3),
+and a later lookup of a bank waits behind an older destination lookup that
+waits for readers (section 5.2), so it returns only after those readers'
+wake lanes.
+
+5.7.3 Bounds from the ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The time that a lookup spends in its bank and the lane that a completion
+takes depend on updates and completions inside the block, which the ports do
+not show. The ready edge is therefore bounded from both sides by the events
+in the table below. The earliest ready edge of a task is the latest of the
+earliest edges of its terms, and its latest ready edge is the latest of the
+latest edges of its terms.
+
+=======================  ======================  ==================================
+term                     earliest ready edge     latest ready edge
+=======================  ======================  ==================================
+lookups                  a + 10, where a is the  m - 5, where m is the first link
+                         later of the edge at    edge of a younger task that names
+                         which the host word     the same bank, taken over every
+                         was taken and the edge  bank the task names
+                         at which fewer than
+                         128 older tasks held
+                         a tag
+lookups behind an older  the wake of every
+waiting destination      reader that the older
+lookup of a named bank   lookup waits for
+wake of a task that      c + 2                   l + 1, where l = k - 1 for the
+completed on its link                            first edge k after c + 1 at
+at edge c                                        which ``ENG_done_ready`` is high
+                                                 at both k - 1 and k, or m - 4,
+                                                 where m is the link edge of any
+                                                 other task that waited for it,
+                                                 whichever is earlier
+wake of a null task      its earliest ready      m - 4, where m is the link edge of
+                         edge plus 5             any other task that waited for it
+wake of a task not yet   never
+completed
+=======================  ======================  ==================================
+
+The bound from ``ENG_done_ready`` holds because the link is high at two edges
+in a row only when its buffer is empty (section 3.4), so every completion
+sampled at edge k - 2 or earlier has left it for a lane. While responses are
+held back, the completions stay in their buffers, ``ENG_done_ready`` falls,
+and the bound waits for the buffer to empty.
+
+5.7.4 Credit count
+^^^^^^^^^^^^^^^^^^
+
+The credit count of each engine follows exactly from its ports. After a core
+reset it is 4, and the configuration packet that sets the limits loads each
+count with its new limit before any later task can be granted. At every
+other edge k the count changes as the table below gives. A credit pulse is
+counted if it finds the count below the limit before any grant of the same
+edge, and dropped otherwise (section 3.2).
+
+=================================  ==============================  ============
+pulse sampled at edge k-1          task of the engine on its       count after
+                                   link at edge k+3                edge k
+=================================  ==============================  ============
+none or dropped                    none                            unchanged
+none or dropped                    yes                             minus one
+counted                            none                            plus one
+counted                            yes                             unchanged
+=================================  ==============================  ============
+
+5.7.5 Judgement of a grant
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+For a task sampled on its link at edge n, every older task that has not been
+dispatched and whose engine holds a credit after edge n-4 is judged as
+follows.
+
+* If its earliest ready edge is after edge n-4, it was not eligible.
+* If its latest ready edge is edge n-4 or earlier, it was eligible, and the
+  grant breaks the age order.
+* Otherwise the ports cannot tell whether its ready bit was loaded by edge
+  n-4, and the order between the two tasks is free.
+
+A grant is judged exactly when no older task falls in a free interval. A
+free interval has no fixed length, because a bank's updates go before its
+lookups and the lanes wait for update and response room. It closes as soon as
+a younger task of the same bank or another waiter of the same completion is
+dispatched, or the completion's link shows an empty buffer. The bench prints
+for each run the number of grants judged exactly and the number of older
+tasks found in a free interval.
+
 6 Configuration packets
 =======================
 

@@ -63,3 +63,8 @@ scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+
+# Age order of the select
+[[fault]]
+patch = "tests/faults/age_swap.patch"
+fails = "bench"

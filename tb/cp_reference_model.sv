@@ -7,6 +7,8 @@ package cp_reference_model_pkg;
 
   import fayalite_cp_tb_pkg::*;
 
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
   // ===========================================================================
   // Task record
   // ===========================================================================
@@ -27,6 +29,9 @@ package cp_reference_model_pkg;
     longint       response_edge;
     longint       tag_free_edge;
     int           tag;
+    longint       lane_bound;
+    longint       waiter_bound;
+    longint       bank_bound[8];
 
     function new(int number, logic [127:0] desc, int generation);
       this.number          = number;
@@ -42,6 +47,10 @@ package cp_reference_model_pkg;
       this.response_edge   = -1;
       this.tag_free_edge   = -1;
       this.tag             = -1;
+      this.lane_bound      = NEVER;
+      this.waiter_bound    = NEVER;
+      foreach (this.bank_bound[b])
+        this.bank_bound[b] = NEVER;
     endfunction
 
     function bit is_null();
@@ -99,7 +108,6 @@ package cp_reference_model_pkg;
     int     max_outstanding[NUM_ENGINES];
     int     peak_since_barrier[NUM_ENGINES];
     longint last_credit_edge[NUM_ENGINES];
-    longint free_since[NUM_ENGINES];
     int     tag_owner[NUM_TAGS];
     int     tag_order[$];
     int     tag_cursor;
@@ -131,11 +139,17 @@ package cp_reference_model_pkg;
     longint barrier_edge;
     int     barrier_tasks[$];
 
-    // Select order check. A completion taken while the response queue is
-    // full may wait in its link buffer, so the bench turns the check off
-    // while responses are held back.
-    bit check_oldest_first = 1;
-    longint oldest_margin  = 32;
+    // Age order check
+    localparam int LOOKUP_EDGES_MIN = 10;
+    localparam int NULL_WAKE_EDGES  = 5;
+    int     credit_held[NUM_ENGINES];
+    longint pulse_edges[NUM_ENGINES][$];
+    bit     link_taken[NUM_ENGINES];
+    bit     done_ready_before[NUM_ENGINES];
+    int     lane_waiting[NUM_ENGINES][$];
+    longint age_decisions;
+    longint age_exact_decisions;
+    longint age_free_tasks;
 
     // Counts
     int accepted_words;
@@ -164,6 +178,9 @@ package cp_reference_model_pkg;
       response_count     = 0;
       notify_count       = 0;
       discarded_words    = 0;
+      age_decisions      = 0;
+      age_exact_decisions = 0;
+      age_free_tasks     = 0;
       barrier_edge       = -1;
       for (int e = 0; e < NUM_ENGINES; e++) begin
         max_outstanding[e]      = 0;
@@ -228,9 +245,13 @@ package cp_reference_model_pkg;
         outstanding[e]        = 0;
         peak_since_barrier[e] = 0;
         last_credit_edge[e]   = -1000;
-        free_since[e]         = -1000;
         credit_dropped[e]     = 0;
         credit_reported[e]    = 0;
+        credit_held[e]        = 4;
+        link_taken[e]         = 0;
+        done_ready_before[e]  = 0;
+        pulse_edges[e].delete();
+        lane_waiting[e].delete();
       end
       for (int t = 0; t < NUM_TAGS; t++)
         tag_owner[t] = -1;
@@ -288,18 +309,6 @@ package cp_reference_model_pkg;
       return t.completion_edge >= 0 && t.completion_edge < now;
     endfunction
 
-    function bit ready_long_before(task_record t, longint now);
-      foreach (t.deps[i]) begin
-        task_record d;
-        d = tasks[t.deps[i]];
-        if (!d.is_task())
-          return 0;
-        if (d.completion_edge < 0 || d.completion_edge > now)
-          return 0;
-      end
-      return 1;
-    endfunction
-
     // Every credit is back if no engine has a task without credit return,
     // counting the credits sampled before the edge given.
     function bit credits_home(longint now);
@@ -347,9 +356,8 @@ package cp_reference_model_pkg;
       peak_since_barrier = outstanding;
       if (limits_waiting) begin
         credit_limit   = next_limit;
+        credit_held    = next_limit;
         limits_waiting = 0;
-        for (int e = 0; e < NUM_ENGINES; e++)
-          free_since[e] = now;
       end
     endfunction
 
@@ -402,7 +410,7 @@ package cp_reference_model_pkg;
     // Earliest edge at which a task can have been in the window
     function longint window_edge(task_record t);
       if (t.tag_free_edge < 0)
-        return 64'h7fff_ffff_ffff_ffff;
+        return NEVER;
       return t.tag_free_edge > t.accept_edge ? t.tag_free_edge : t.accept_edge;
     endfunction
 
@@ -438,14 +446,13 @@ package cp_reference_model_pkg;
     endfunction
 
     // Returns an older task whose destination lookup still waited at the edge
-    // given, in a bank that the younger task names, or -1. With prune set,
-    // waits over long enough that no later question can reach them are
-    // dropped from the list.
-    function int open_stall(task_record younger, longint now, bit prune);
+    // given, in a bank that the younger task names, or -1. Waits that are
+    // over are dropped from the list, since the edge never goes back.
+    function int open_stall(task_record younger, longint now);
       for (int i = 0; i < stalled.size(); i++) begin
         task_record s;
         s = tasks[stalled[i]];
-        if (prune && !stall_open(s, now - oldest_margin)) begin
+        if (!stall_open(s, now)) begin
           stalled.delete(i);
           i--;
           continue;
@@ -455,29 +462,6 @@ package cp_reference_model_pkg;
           return s.number;
       end
       return -1;
-    endfunction
-
-    // A waiting lookup also stops decode once the queue of its bank (four
-    // lookups) is full. Three later lookups of the bank already count as
-    // full, which errs on the side of holding the younger task.
-    function bit held_at_decode(task_record younger, longint now);
-      if (open_stall(younger, now, 0) >= 0)
-        return 1;
-      foreach (stalled[i]) begin
-        task_record s;
-        int         bank, queued;
-        s = tasks[stalled[i]];
-        if (s.number >= younger.number || !stall_open(s, now))
-          continue;
-        bank   = bank_of(int'(s.desc[119:109]));
-        queued = 0;
-        for (int n = s.number + 1; n < younger.number; n++)
-          if (tasks.exists(n) && tasks[n].generation == generation)
-            queued += bank_lookups(tasks[n], bank);
-        if (queued >= 3)
-          return 1;
-      end
-      return 0;
     endfunction
 
     function bit finished(int number);
@@ -761,7 +745,7 @@ package cp_reference_model_pkg;
       // no dispatch behind a waiting destination lookup of a named bank
       begin
         int staller;
-        staller = open_stall(t, now, 1);
+        staller = open_stall(t, now);
         if (staller >= 0) begin
           task_record s;
           string      readers;
@@ -776,21 +760,8 @@ package cp_reference_model_pkg;
         end
       end
 
-      if (check_oldest_first)
-        foreach (undispatched[i]) begin
-          task_record y;
-          if (undispatched[i] == number)
-            break;
-          y = tasks[undispatched[i]];
-          if (window_edge(y) < now - oldest_margin &&
-              ready_long_before(y, now - oldest_margin) &&
-              !held_at_decode(y, now - oldest_margin) &&
-              free_since[y.eng] <= now - oldest_margin) begin
-            fail($sformatf("task %0d dispatched at edge %0d while older task %0d had been ready since edge %0d or earlier",
-                           number, now, y.number, now - oldest_margin));
-            break;
-          end
-        end
+      check_age_order(t, now);
+      record_witness(t, now);
 
       foreach (undispatched[i])
         if (undispatched[i] == number) begin
@@ -812,8 +783,7 @@ package cp_reference_model_pkg;
         max_outstanding[eng] = outstanding[eng];
       if (outstanding[eng] > peak_since_barrier[eng])
         peak_since_barrier[eng] = outstanding[eng];
-      if (owed(eng) >= credit_limit[eng])
-        free_since[eng] = 64'h7fff_ffff_ffff_ffff;
+      link_taken[eng] = 1;
       if (outstanding[eng] > credit_limit[eng])
         fail($sformatf("%s holds %0d tasks without credit return at edge %0d, limit %0d",
                        engine_name(eng), outstanding[eng], now, credit_limit[eng]));
@@ -848,6 +818,7 @@ package cp_reference_model_pkg;
       open_tasks--;
       in_flight--;
       completed_tasks++;
+      lane_waiting[eng].push_back(number);
       if (t.ntfy)
         expect_response(response(CODE_NOTIFY, 4'd0, tag, 3'(eng), {7'd0, word[24:0]}),
                         '1, number, now, $sformatf("notify of task %0d", number));
@@ -866,8 +837,7 @@ package cp_reference_model_pkg;
       if (now >= reset_edge && now <= stale_until)
         return;
       last_credit_edge[eng] = now;
-      if (owed(eng) >= credit_limit[eng])
-        free_since[eng] = now + 3;
+      pulse_edges[eng].push_back(now);
       credit_pipe_engine.push_back(eng);
       credit_pipe_edge.push_back(now);
     endfunction
@@ -994,6 +964,149 @@ package cp_reference_model_pkg;
                        word, expected[early].what, now));
       else
         fail($sformatf("unexpected response %016h at edge %0d", word, now));
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Age order
+    // -------------------------------------------------------------------------
+
+    // Earliest edge that can load the ready bit of a task: its lookups after
+    // the host word and a free tag, behind every older destination lookup
+    // that waits in a bank it names, and one edge after the wake lane of each
+    // task it waits for.
+    function longint ready_earliest(task_record t);
+      longint bound;
+      bound = window_edge(t);
+      if (bound != NEVER)
+        bound += LOOKUP_EDGES_MIN;
+      foreach (t.deps[i])
+        bound = later(bound, wake_earliest(tasks[t.deps[i]]));
+      foreach (stalled[i]) begin
+        task_record s;
+        s = tasks[stalled[i]];
+        if (s.number < t.number && bank_lookups(t, bank_of(int'(s.desc[119:109]))) > 0)
+          foreach (s.stall_deps[j])
+            bound = later(bound, wake_earliest(tasks[s.stall_deps[j]]));
+      end
+      return bound;
+    endfunction
+
+    function longint wake_earliest(task_record d);
+      longint bound;
+      if (d.format_error || d.generation != generation)
+        return 0;
+      if (d.is_task())
+        return d.completion_edge < 0 ? NEVER : d.completion_edge + 2;
+      bound = ready_earliest(d);
+      return bound == NEVER ? NEVER : bound + NULL_WAKE_EDGES;
+    endfunction
+
+    function longint later(longint a, longint b);
+      return a > b ? a : b;
+    endfunction
+
+    // Latest edge by which the ready bit of a task is loaded, from what the
+    // ports have shown so far, or NEVER
+    function longint ready_latest(task_record t);
+      longint bound;
+      bound = window_edge(t);
+      for (int b = 0; b < 8; b++)
+        if (bank_lookups(t, b) > 0 && t.bank_bound[b] > bound)
+          bound = t.bank_bound[b];
+      foreach (t.deps[i]) begin
+        task_record d;
+        longint     wake;
+        d = tasks[t.deps[i]];
+        if (d.format_error || d.generation != generation)
+          continue;
+        wake = d.lane_bound == NEVER ? NEVER : d.lane_bound + 1;
+        if (d.waiter_bound < wake)
+          wake = d.waiter_bound;
+        if (wake > bound)
+          bound = wake;
+      end
+      return bound;
+    endfunction
+
+    // The task on a link at edge n was granted at edge n-3 from the ready
+    // bits loaded at edge n-4 and the credit counts after that edge. Every
+    // older task with a credit is judged against its earliest and latest
+    // ready edge.
+    function void check_age_order(task_record x, longint now);
+      bit exact;
+      exact = 1;
+      age_decisions++;
+      foreach (undispatched[i]) begin
+        task_record y;
+        longint     earliest, latest;
+        if (undispatched[i] == x.number)
+          break;
+        y = tasks[undispatched[i]];
+        if (y.generation != generation || credit_held[y.eng] == 0)
+          continue;
+        earliest = ready_earliest(y);
+        if (earliest > now - 4)
+          continue;
+        latest = ready_latest(y);
+        if (latest <= now - 4) begin
+          fail($sformatf("task %0d dispatched at edge %0d, granted at edge %0d, while older task %0d was eligible: ready from edge %0d at the latest and %0d credits held on %s",
+                         x.number, now, now - 3, y.number, latest, credit_held[y.eng], engine_name(y.eng)));
+          break;
+        end
+        exact = 0;
+        age_free_tasks++;
+      end
+      if (exact)
+        age_exact_decisions++;
+    endfunction
+
+    // Lookups of one bank return in decode order, so an older task's lookups
+    // in a bank that the dispatched task names were back an edge before its
+    // own. A task that waited for another shows that the wake lane of the
+    // other had passed.
+    function void record_witness(task_record x, longint now);
+      for (int b = 0; b < 8; b++) begin
+        if (bank_lookups(x, b) == 0)
+          continue;
+        foreach (undispatched[i]) begin
+          task_record y;
+          if (undispatched[i] == x.number)
+            break;
+          y = tasks[undispatched[i]];
+          if (y.bank_bound[b] == NEVER && bank_lookups(y, b) > 0)
+            y.bank_bound[b] = now - 5;
+        end
+      end
+      foreach (x.deps[i])
+        if (tasks[x.deps[i]].waiter_bound > now - 4)
+          tasks[x.deps[i]].waiter_bound = now - 4;
+    endfunction
+
+    // Called after the links of every edge. The credit count of edge n-3 is
+    // settled once its grant shows on a link at edge n, and a link whose
+    // done_ready is high at two edges in a row holds no completion taken
+    // before the first of them, so every such completion had its lane.
+    function void age_edge(longint now, bit done_ready[NUM_ENGINES]);
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        bit pulse, counted;
+        pulse = 0;
+        while (pulse_edges[e].size() > 0 && pulse_edges[e][0] + 1 <= now - 3) begin
+          void'(pulse_edges[e].pop_front());
+          pulse = 1;
+        end
+        counted = pulse && credit_held[e] < credit_limit[e];
+        if (link_taken[e] && !counted)
+          credit_held[e]--;
+        else if (counted && !link_taken[e])
+          credit_held[e]++;
+        link_taken[e] = 0;
+
+        if (done_ready_before[e] && done_ready[e])
+          while (lane_waiting[e].size() > 0 &&
+                 tasks[lane_waiting[e][0]].completion_edge <= now - 2)
+            tasks[lane_waiting[e].pop_front()].lane_bound = now - 1;
+        done_ready_before[e] = done_ready[e];
+      end
     endfunction
 
     // -------------------------------------------------------------------------

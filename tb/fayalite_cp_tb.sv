@@ -154,8 +154,6 @@ module fayalite_cp_tb;
   bit     resp_ready_prev;
   bit     resp_ready_prev2;
   int     resp_stretch;
-  longint resp_low_edge;
-  bit     oldest_first_on;
 
   // Core reset timing
   longint core_assert_edge;
@@ -261,6 +259,7 @@ module fayalite_cp_tb;
   endfunction
 
   function automatic void sample_core();
+    bit ready_seen[NUM_ENGINES];
     int dispatches;
     int banks;
     int waiting;
@@ -281,9 +280,6 @@ module fayalite_cp_tb;
                              cycle, cycle - 1, cycle - 2));
       model.take_response(resp_data, cycle);
     end
-    if (resp_ready !== 1'b1)
-      resp_low_edge = cycle;
-    model.check_oldest_first = oldest_first_on && cycle - resp_low_edge > 200;
     resp_ready_prev2 = resp_ready_prev;
     resp_ready_prev  = resp_ready;
 
@@ -327,6 +323,9 @@ module fayalite_cp_tb;
       end
     end
     model.apply_credits();
+    for (int e = 0; e < NUM_ENGINES; e++)
+      ready_seen[e] = done_ready[e] === 1'b1;
+    model.age_edge(cycle, ready_seen);
     if (dispatches > 1)
       bench_fail($sformatf("%0d task links valid at edge %0d", dispatches, cycle));
     model.edge_done(cycle);
@@ -519,6 +518,8 @@ module fayalite_cp_tb;
              test_name, cycle, model.accepted_words, model.accepted_tasks, model.dispatched_tasks,
              model.completed_tasks, model.null_tasks, model.format_errors, model.config_packets,
              model.response_count, fab_words_passed);
+    $display("AGE %s: %0d dispatch decisions, %0d judged exactly, %0d older tasks in a free interval",
+             test_name, model.age_decisions, model.age_exact_decisions, model.age_free_tasks);
     model.error_summary();
     if (total_errors() == 0)
       $display("BENCH PASS");
@@ -1212,7 +1213,6 @@ module fayalite_cp_tb;
     wait_idle(500, "credits");
     pool_burst_on_last_slot();
     set_engines(3, 8, 0, 0, 0, 0, 0);
-    oldest_first_on = 0;
     for (int w = 0; w < 12; w++) begin
       hot.push_back(buffer_id(0, 4 + w, 0));
       hot.push_back(buffer_id(0, 4 + w, 1));
@@ -2617,8 +2617,6 @@ module fayalite_cp_tb;
     resp_mode                   = 0;
     resp_forced                 = 1;
     resp_stretch                = 0;
-    resp_low_edge               = 0;
-    oldest_first_on             = 1;
     core_assert_edge            = 1;
     core_deassert_edge          = -1;
     core_watch_from             = 4;
