@@ -66,6 +66,7 @@ handoff: views
 	cp $(SIGNOFF_RUN)/activity/activity.tcl $(HANDOFF)/power/virus_activity.tcl
 	python3 scripts/virus_activity.py $(SIGNOFF_RUN)/activity/activity.tcl --figures $(SIGNOFF_RUN)/report.json \
 	    --summary $(HANDOFF)/power/virus_activity.rst
+	python3 scripts/macro_power.py $(SIGNOFF_RUN) $(MACRO_COUNTS) --out $(HANDOFF)/power/macro_power.rst
 
 	@printf 'mode\tcorner\tsetup_ns\thold_ns\n' > $(HANDOFF)/timing/summary.tsv
 	for mode in $(MODES); do \

@@ -103,6 +103,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) figures || status=1; \
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \
 	$(MAKE) power-margin || status=1; \
+	$(MAKE) macro-power || status=1; \
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
 	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
 	    --summary build/signoff/virus_activity.rst || status=1; \
@@ -112,7 +113,7 @@ signoff: gds views $(BUILD)/6_final.v
 # Records of a whole sign-off run
 # ------------------------------------------------------------------------------
 
-.PHONY: ir-before ir-maps hold-buffers critical-paths
+.PHONY: ir-before ir-maps hold-buffers critical-paths macro-power
 
 SIGNOFF_RUN   ?= build/signoff/$(TOP)
 IR_BEFORE     := build/ir_before
@@ -137,6 +138,12 @@ ir-maps:
 # Hold buffers of a database by the class of endpoint that they serve
 hold-buffers: $(DB)
 	HOLD_DB=$(DB) $(LAYOUT) scripts/hold_buffers.tcl | grep "^hold_buffers"
+
+# SRAM power of the sign-off run, Liberty part and added estimate apart
+MACRO_COUNTS = --count fakeram_256x128=2 --count fakeregfile_128x64=8 --count fakeregfile_64x64=2
+
+macro-power:
+	python3 scripts/macro_power.py $(SIGNOFF_RUN) $(MACRO_COUNTS) --out build/signoff/macro_power.rst
 
 critical-paths:
 	PATHS_RUN=$(SIGNOFF_RUN) PATHS_OUT=build/signoff/critical_paths.rst \
