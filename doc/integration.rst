@@ -287,9 +287,17 @@ the sign-off run as it stands and records its verdict in the manifest.
 ===========
 
 The SRAM macros (fakeram and fakeregfile) have a typical timing view only,
-which is used at every corner with twice the cell derate (10%), and their
-power is estimated. Every path into or out of an SRAM, every Liberty arc that
-passes a macro, the power and the IR drop are therefore estimates.
+which is used at every corner with twice the cell derate (10%). Every path
+into or out of an SRAM and every Liberty arc that passes a macro are
+therefore estimates.
+
+The SRAM power that sign-off counts is the sum of two parts: the power of
+each macro's Liberty view at the simulated activity, which is mostly the
+internal power of its clock pins in every cycle, and the specification's
+estimate for the macro accessed in every cycle, which sign-off adds on top.
+The estimates already cover the access power, so the SRAM power and the IR
+drop are pessimistic by the Liberty part. The split of the release run is
+given in section 10 and in ``power/macro_power.rst`` of the hand-off.
 
 The kit has one set of extraction rules, so the three SPEF files are the
 same and the corners differ in their cell libraries only. The Liberty views

@@ -615,7 +615,9 @@ at the virus power itself. Power and drop are taken at the typical corner,
 whose supply is that 0.7 V.
 
 The SRAM power estimates (each macro accessed every cycle) are listed below.
-They are added to each macro instance for the IR analysis.
+The sign-off power check adds each estimate to the power that the macro's
+Liberty view gives at the simulated activity, so both parts are counted for
+the IR analysis.
 
 ==========================  =====  ==========  ==========
 macro                       count  mW each     mW total
@@ -626,9 +628,31 @@ macro                       count  mW each     mW total
 total                                          25.0
 ==========================  =====  ==========  ==========
 
-The macros alone draw 25 / 0.7 = 36 mA a rail, 9 mA a bump. The eight banks
-draw 16 mW inside the scoreboard region, between the bumps at x = 25 and
-75 um. The standard-cell power comes from the virus run on the final netlist.
+The estimates alone draw 25 / 0.7 = 36 mA a rail, 9 mA a bump. The eight
+banks' estimates are 16 mW inside the scoreboard region, between the bumps at
+x = 25 and 75 um. The standard-cell power comes from the virus run on the
+final netlist.
+
+The Liberty part of the macros' power is mostly the internal power of their
+clock pins, drawn in every cycle whatever the enables, with little switching
+and leakage on top. On the release 1.0 database (run 20) it was split as the
+table below gives, from the power run's own instance report
+(``make macro-power``).
+
+==========================  =====  ===========  ===========  ==========
+macro                       count  Liberty mW   estimate mW  total mW
+==========================  =====  ===========  ===========  ==========
+``fakeram_256x128``         2      4.72         6.00         10.72
+``fakeregfile_128x64``      8      35.49        16.00        51.49
+``fakeregfile_64x64``       2      9.55         3.00         12.55
+total                       12     49.75        25.00        74.75
+==========================  =====  ===========  ===========  ==========
+
+The estimates already stand for every macro accessed in every cycle, so the
+Liberty part is counted on top of an access power that they cover. The SRAM
+power, and with it the drop, is therefore pessimistic by the Liberty part:
+49.75 of the 74.75 mW, 48% of the virus power of run 20. The bar and the
+configuration are left as the specification sets them.
 Hot spots in its map (the window and the clock buffers are expected first) get
 extra straps and vias and spread clock buffers, and timing is rerun after each
 change.

@@ -356,8 +356,14 @@ scoreboard bank's read and write ports are enabled in 100% of the window
     power_margin: PASS, the virus exceeds the sustained workload by 16.3%
 
 The sustained figure counts over the window of its throughput figure
-(739 to 3,739 ns). SRAM power rests on the specification's estimates for
-every macro accessed every cycle, so the margin lies in the cells.
+(739 to 3,739 ns). The SRAM power of both runs is the macros' Liberty power
+at the simulated activity (49.75 mW in the virus run, mostly the internal
+power of their clock pins) plus the specification's estimates for every
+macro accessed every cycle (25.00 mW), which sign-off adds on top. It differs
+by 0.04 mW between the runs, so the margin lies in the cells. This paragraph
+was corrected after release 1.0, when it said that the SRAM power rested on
+the estimates alone; the split is from ``make macro-power`` on this run's
+database, rebuilt from commit 01077e3.
 
 7 Not checked
 =============
