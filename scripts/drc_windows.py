@@ -8,7 +8,6 @@ import glob
 import json
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
@@ -16,8 +15,11 @@ import klayout.db as db
 COLUMNS = 25
 ROWS = 13
 
-# Layers that a window's clip holds whole, such as the die outline
-WHOLE_DIE_UM = 20.0
+# Via layers V1 to V8 of the kit's GDS map. Vias are small and lie on the
+# grid's straps and the cells' pins everywhere, so their extent in a window's
+# GDS is the window and its halo, while wires and cells that cross its edge
+# are kept whole.
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 
 
 class InputError(Exception):
@@ -28,27 +30,24 @@ class InputError(Exception):
 # Windows of one run
 # ------------------------------------------------------------------------------
 
-# A window's GDS holds the die's shapes clipped to the window and a halo. The
-# window is found from the centre of its clipped layers.
+# A window's GDS holds the die's shapes near the window, and the window is
+# found from the centre of its vias.
 def window_of(path, die):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    centres_x, centres_y = [], []
+    extent = db.DBox()
     for index in layout.layer_indexes():
+        if layout.get_info(index).layer not in VIA_LAYERS:
+            continue
         region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > WHOLE_DIE_UM or box.height() > WHOLE_DIE_UM:
-            continue
-        centres_x.append(box.center().x)
-        centres_y.append(box.center().y)
-    if not centres_x:
-        raise InputError(f"{path}: no clipped layer")
+        if not region.is_empty():
+            extent += region.bbox().to_dtype(layout.dbu)
+    if extent.empty():
+        raise InputError(f"{path}: no via")
     width, height = die
-    column = int(statistics.median(centres_x) // (width / COLUMNS))
-    row = int(statistics.median(centres_y) // (height / ROWS))
+    column = int(extent.center().x // (width / COLUMNS))
+    row = int(extent.center().y // (height / ROWS))
     if not (0 <= column < COLUMNS and 0 <= row < ROWS):
         raise InputError(f"{path}: window centre outside the die")
     return column, row
