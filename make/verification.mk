@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   := 4
 
-.PHONY: bench mutants model ci ci-function ci-early ci-floorplan ci-ports
+.PHONY: bench mutants model proof ci ci-function ci-early ci-floorplan ci-ports
 
 # ------------------------------------------------------------------------------
 # Bench and models
@@ -20,6 +20,16 @@ mutants:
 # Protocol models run outside CI; they take a few minutes each
 model:
 	$(MAKE) -C model
+
+# The update pool property on the whole RTL, macros cut out; only a proof
+# passes, so an undecided or failed task stops the target
+proof:
+	@mkdir -p build/formal
+	sby -f -d build/formal/pool_room_whole tb/pool_room.sby whole > build/formal/pool_room_whole.log 2>&1 \
+	    || { tail -5 build/formal/pool_room_whole.log; exit 1; }
+	@grep -q "DONE (PASS" build/formal/pool_room_whole.log \
+	    || { echo "proof: no DONE (PASS in build/formal/pool_room_whole.log"; exit 1; }
+	@echo "proof: pool_room whole PASS"
 
 # ------------------------------------------------------------------------------
 # CI
@@ -104,6 +114,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \
 	$(MAKE) power-margin || status=1; \
 	$(MAKE) macro-power || status=1; \
+	$(MAKE) proof || status=1; \
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
 	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
 	    --summary build/signoff/virus_activity.rst || status=1; \

@@ -64,7 +64,22 @@ from   = ["core_rst_n", "fab_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
 # Age order of the select
 [[fault]]
 patch = "tests/faults/age_swap.patch"
 fails = "bench"
+
+# Update pool room
+[[fault]]
+patch = "tests/faults/pool_room.patch"
+fails = "bench:run/test=hotbank"
+
+[[fault]]
+name    = "pool_room_proof"
+patch   = "tests/faults/pool_room.patch"
+command = "sby -f -d build/formal/pool_room tb/pool_room.sby scoreboard"
+says    = "DONE (FAIL"

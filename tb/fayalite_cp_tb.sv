@@ -1259,6 +1259,7 @@ module fayalite_cp_tb;
     for (int pass = 0; pass < 2; pass++)
       for (int bank = 0; bank < 8; bank++)
         hotbank_pair_spacing(bank);
+    full_pool_pairs();
     hotbank_stray_word();
   endtask
 
@@ -1355,6 +1356,86 @@ module fayalite_cp_tb;
     followers.push_back(push_task(7, buffer_id(5, 63, 0), buffer_id(7, 68, 1)));
     wait_dispatched_releasing(followers, 400, where);
     wait_idle(600, where);
+  endtask
+
+  // A task that reads two words of the bank is let go one edge before a pair
+  // of tasks that name three words each, so the pair's six updates join two
+  // in the pool and fill all eight slots. The first source of lane 0 then
+  // arrives beside two valid slots, the most that the room rule allows. A
+  // second pair must wait until the pool is down to two updates, which takes
+  // six merges after the eight slots fill. A reader of each destination
+  // waits, and is woken from the lane that carries its writer, so the pair's
+  // readers follow the first reader by 1 edge and the second pair's by 7 more.
+  task automatic full_pool_pair(int bank, output longint lead_to_pair, output longint pair_to_next);
+    int     lead;
+    int     pair[2];
+    int     next[2];
+    int     waiters[5];
+    int     followers[$];
+    int     other;
+    longint edges[$];
+    string  where;
+    where = $sformatf("full pool, bank %0d", bank);
+    other = (bank + 4) % 8;
+    set_engines(1, 1, 0, 0, 0, 0, 1);
+    lead       = push_task(0, buffer_id(other, 110, 0), buffer_id(bank, 110, 0), buffer_id(bank, 111, 0));
+    pair[0]    = push_task(1, buffer_id(bank, 112, 0), buffer_id(bank, 113, 0), buffer_id(bank, 114, 0));
+    pair[1]    = push_task(2, buffer_id(bank, 115, 1), buffer_id(bank, 116, 1), buffer_id(bank, 117, 1));
+    next[0]    = push_task(3, buffer_id(bank, 118, 0), buffer_id(bank, 119, 0), buffer_id(bank, 120, 0));
+    next[1]    = push_task(4, buffer_id(bank, 121, 1), buffer_id(bank, 122, 1), buffer_id(bank, 123, 1));
+    waiters[0] = push_task(5, buffer_id(other, 111, 1), buffer_id(other, 110, 0));
+    waiters[1] = push_task(6, buffer_id(other, 112, 1), buffer_id(bank, 112, 0));
+    waiters[2] = push_task(7, buffer_id(other, 113, 1), buffer_id(bank, 115, 1));
+    waiters[3] = push_task(5, buffer_id(other, 114, 1), buffer_id(bank, 118, 0));
+    waiters[4] = push_task(6, buffer_id(other, 115, 1), buffer_id(bank, 121, 1));
+    wait_dispatched(lead, 400, where);
+    foreach (pair[k]) begin
+      wait_dispatched(pair[k], 400, where);
+      wait_dispatched(next[k], 400, where);
+    end
+    tick(60);
+
+    // lead, pair and second pair on consecutive edges
+    release_task(lead);
+    tick();
+    release_task(pair[0]);
+    release_task(pair[1]);
+    tick();
+    release_task(next[0]);
+    release_task(next[1]);
+    foreach (waiters[j])
+      wait_dispatched(waiters[j], 400, where);
+    foreach (waiters[j])
+      edges.push_back(model.tasks[waiters[j]].dispatch_edge);
+    edges.sort();
+    lead_to_pair = edges[1] - edges[0];
+    pair_to_next = edges[3] - edges[1];
+    if (lead_to_pair != 1 || pair_to_next != 7)
+      bench_fail($sformatf("%s: readers dispatched %0d, %0d, %0d and %0d edges after the first, 1, 2, 8 and 9 expected",
+                           where, edges[1] - edges[0], edges[2] - edges[0], edges[3] - edges[0],
+                           edges[4] - edges[0]));
+    engines_release_all();
+
+    // a writer of every source
+    for (int w = 110; w <= 123; w++)
+      if (!(w inside {112, 115, 118, 121}))
+        followers.push_back(push_task(5 + w % 3, buffer_id(bank, w, w inside {116, 117, 122, 123})));
+    wait_dispatched_releasing(followers, 400, where);
+    wait_idle(600, where);
+  endtask
+
+  task automatic full_pool_pairs();
+    int     filled;
+    longint lead_to_pair, pair_to_next;
+    filled = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      full_pool_pair(bank, lead_to_pair, pair_to_next);
+      if (lead_to_pair == 1 && pair_to_next == 7)
+        filled++;
+    end
+    $display("PROBE full pool: in %0d of 8 banks a pair met two updates of the bank and filled the pool, and the next pair was held 7 edges",
+             filled);
+    set_engines(3, 8, 0, 0, 0, 0, 0);
   endtask
 
   // Every task of a stream reads the weight buffer, so that bank 0 serves an
