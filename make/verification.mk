@@ -21,7 +21,7 @@ mutants:
 model:
 	$(MAKE) -C model
 
-# The update pool property on the whole RTL, macros cut out; only a proof
+# The update pool property on the whole RTL with the macros' models; only a proof
 # passes, so an undecided or failed task stops the target
 proof:
 	@mkdir -p build/formal
