@@ -776,12 +776,66 @@ run                       traffic and checks
                           write-after-write and write-after-read, at most seven edges
 ========================  =======================================================
 
-The virus keeps every window entry allocated, with at most the one granted in
-the previous cycle awaiting refill, the ring loading while it drains, and
-fresh random pass-through data every fabric cycle. Dispatch is one task a
-cycle, so completions average at most one a cycle and both lanes cannot be
-busy every cycle in steady state. The engines therefore hold completions and
-release them in bursts.
+The virus keeps the window as full as one dispatch a cycle allows, the ring
+loading while it drains, and fresh random pass-through data every fabric
+cycle. An entry granted at one edge is freed at the next edge, which reads its
+payload, is staged as the next entry at the edge after, and is allocated again
+at the third. At one grant a cycle three entries are therefore always between
+grant and allocation, so at most 21 of the 24 entries can be valid, and the
+aim of every entry valid but the one granted in the previous cycle cannot be
+met at full rate.
+
+Decode takes at most one task a cycle, as dispatch does, so the stream alone
+holds only the tasks between their decode and their dispatch. Tasks that wait
+for the whole virus window on a task kept on its engine fill the rest of the
+window without slowing the stream. Besides the six tasks of the parked
+lookups (below), the virus holds seven readers of a buffer in bank 0 whose
+writer is kept on an engine. Each writes a fresh buffer of banks 1 to 5. None
+names bank 6 or 7, where the waiting destination lookup would hold it and
+every later task at decode, and none waits in a bank queue. With these 13
+held tasks the stream keeps 8 entries valid. In a sweep on the RTL, 7 to 9
+held readers gave 21 valid entries in every cycle at one task a cycle, and 10
+lowered dispatch to 0.900 tasks a cycle, so the stream needs 6 entries and 7
+readers leave a margin of two. The power run on the final netlist measured
+21.00 of the 24 entries valid on average, entries 0 to 8 and 13 to 16 in
+every cycle of the window and the other eleven in 73% of the cycles.
+
+The held readers follow the first 200 tasks of the stream, so they are
+decoded after the gate is released and the tasks that wait on the gate keep
+their entries.
+
+The virus run fails unless, over a window of at least 2,000 cycles, it
+dispatches at least 0.99 tasks a cycle, two completions come in at least
+49.0% of the cycles, at least 6.40 banks a cycle are named or hold a parked
+lookup, and at least 12.5 tasks a cycle are held in the window. The bench
+counts as held every undispatched task older than the youngest task
+dispatched so far, which decode, working in order, has already placed in the
+window. It cannot see the stream's own entries, so the count is a lower bound
+(13.00 in the virus). The power run measured each ring bank reading in
+50.0% and writing in 48.0% of the window's cycles, and 0.501 toggles per
+fabric cycle on the pass-through registers.
+
+Dispatch is one task a cycle, so completions average at most one a cycle and
+both lanes cannot be busy every cycle in steady state. Take a window of N
+cycles that starts with B tasks dispatched and not yet completed, and let f1
+be the share of its cycles with one completion and f2 the share with two.
+The completions in the window number at most B + N, so
+
+.. math::
+
+   f_1 + 2 f_2 \le 1 + \frac{B}{N}, \qquad f_2 \le \frac{1}{2}\left(1 + \frac{B}{N}\right)
+
+The bound on f2 is reached with f1 = 0, that is with every completion paired.
+B is the engines' backlog, not the ring backlog that the bench prints. In the
+virus it is about 13 tasks, 9.5 for the latency of 9 or 10 edges at one task
+a cycle, the two kept readers of the parked lookups and the kept writer of
+the held readers, so over the 2,600 cycles of the virus window f2 is at most
+50.2%. The engines offer completions at even edges only, so that the tasks
+dispatched on two neighbouring edges complete on one edge and both lanes load
+in every other cycle. The virus run of the sign-off bench measured two completions in 50.0%
+of the window's cycles, at 1.000 tasks and 1.000 completions a cycle, and in
+the power run's activity lane 1's valid register is set in 50.0% of the
+cycles and lane 0's alone in none.
 
 A bank selects at most one word a cycle, reading it in the select cycle and
 writing it one cycle later, so the bound is a read and a write in every cycle
@@ -793,9 +847,19 @@ lookup waits for the readers of its word and is retried in every cycle
 without an update, and a second lookup queued behind it in the same bank
 makes the select stage alternate between the two, so the bank selects in
 every cycle. With all eight banks busy this way, the virus still dispatches
-one task a cycle. The bench cannot see inside the banks, so the share of
-cycles with each bank's read and write enabled is read from the activity of
-the power run (``scripts/virus_activity.py``, section 13).
+one task a cycle. With paired completions each bank of the stream sees one
+lookup and one update in every two cycles, and whether these fill both cycles
+depends on the engine latency. A latency of 9 edges (9 or 10 once paired)
+kept all six banks selecting in every cycle (every bank's read and write
+enables high in 100.0% of the power run's window), where 7, 10 to 12 and 15
+to 17 edges left them idle in up to a quarter of the cycles. The bench counts only
+the banks named by tasks taken or completed in each cycle (4.44 a cycle, 6.44
+with the parked lookups), not the accesses that the queues and pools defer.
+The bench cannot see inside the block, so the share of cycles with two
+completions, each window entry's valid bit, each bank's read and write
+enables, the ring banks' reads and writes and the pass-through registers'
+toggles are read from the activity of the power run
+(``scripts/virus_activity.py``, section 13).
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Mutant
 testing applies from the first landing whose testbench passes and coverage

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# virus_activity.py                    macro enables and unit toggles of a run
+# virus_activity.py                   macro enables, unit toggles and virus duty
 # ==============================================================================
 
 import argparse
@@ -24,6 +24,22 @@ MACROS = (
 )
 
 CORE_CLOCK = "core_clk"
+FABRIC_CLOCK = "fab_clk"
+
+# Registers by the names that synthesis gives them. The flops of the kit hold
+# the value on Q or on the inverted QN.
+LANE_VALID = "u_completion.lane_valid[{}]$_DFF_P_"
+WINDOW_VALID = "u_window.valid[{}]$_DFF_P_"
+WINDOW_DEPTH = 24
+FABRIC_STAGES = (
+    ("input", "u_fabric_pipe.g_slice[{}].input_slice[{}]$_DFF_P_"),
+    ("output", "u_fabric_pipe.g_slice[{}].output_slice[{}]$_DFF_P_"),
+)
+FABRIC_SLICES = 8
+FABRIC_SLICE_WIDTH = 64
+
+# Probabilities in the activity file carry about six digits
+TOLERANCE = 1e-4
 
 # Cells outside the units, by the prefix that the flow gives their names
 GROUPS = (
@@ -39,6 +55,7 @@ FIGURES = (
     ("virus_two_completion_cycles_pct", "cycles with two completions (%)"),
     ("virus_banks_per_cycle", "banks named by tasks taken or completed a cycle"),
     ("virus_busy_banks_per_cycle", "banks named or holding a parked lookup a cycle"),
+    ("virus_held_window_tasks", "tasks held in the window a cycle, at least"),
 )
 
 WINDOW = (
@@ -139,6 +156,22 @@ def pin(activity, name):
     return activity[name]
 
 
+def register(activity, name):
+    for output, inverted in (("Q", False), ("QN", True)):
+        key = f"{name}.{output}"
+        if key in activity:
+            toggles, high = activity[key]
+            return key, toggles, 1.0 - high if inverted else high
+    raise InputError(f"no activity for register {name} (pin Q or QN)")
+
+
+def hertz_of(activity, clock):
+    toggles = pin(activity, clock)[0]
+    if toggles <= 0:
+        raise InputError(f"{clock} never toggles")
+    return toggles / 2.0
+
+
 def macro_duty(activity):
     rows = []
     for use, cell, pattern, count, clocks, enables in MACROS:
@@ -176,10 +209,66 @@ def unit_toggles(activity):
 
 
 def core_hz(activity):
-    toggles = pin(activity, CORE_CLOCK)[0]
-    if toggles <= 0:
-        raise InputError(f"{CORE_CLOCK} never toggles")
-    return toggles / 2.0
+    return hertz_of(activity, CORE_CLOCK)
+
+
+# ------------------------------------------------------------------------------
+# Virus conditions
+# ------------------------------------------------------------------------------
+
+# The pick takes a second completion only together with a first, and in legal
+# traffic every picked completion loads its lane, so lane 1's duty is the share
+# of cycles with two completions. A completion that fails its engine check
+# leaves its lane empty, and a lane 1 duty above lane 0's is refused.
+def lane_shares(activity):
+    lanes = [register(activity, LANE_VALID.format(lane)) for lane in range(2)]
+    (first_pin, _, first), (second_pin, _, second) = lanes
+    if second > first + TOLERANCE:
+        raise InputError(f"{second_pin} gives lane 1 valid for {100 * second:.2f}% of the window, more than "
+                         f"lane 0 ({first_pin}, {100 * first:.2f}%), so two completions cannot be counted")
+    return {"pins": [first_pin, second_pin], "lane0": first, "lane1": second,
+            "one": first - second, "two": second}
+
+
+def window_duty(activity):
+    return [register(activity, WINDOW_VALID.format(entry)) for entry in range(WINDOW_DEPTH)]
+
+
+# A ring bank writes only while its chip enable is high, so the read duty is
+# the chip enable duty less the write duty.
+def ring_duty(activity, duty):
+    rows = []
+    for use, index, _, instance, share in duty:
+        if use != "ring":
+            continue
+        access, write = share["access"], share["write"]
+        if write > access + TOLERANCE:
+            raise InputError(f"{instance}.we_in high for {100 * write:.2f}% of the window, longer than "
+                             f"{instance}.ce_in ({100 * access:.2f}%)")
+        rows.append((index, instance, max(access - write, 0.0), write))
+    return rows
+
+
+def fabric_rates(activity):
+    hertz = hertz_of(activity, FABRIC_CLOCK)
+    stages = []
+    for stage, pattern in FABRIC_STAGES:
+        rates = []
+        for slice_index in range(FABRIC_SLICES):
+            for bit in range(FABRIC_SLICE_WIDTH):
+                _, toggles, _ = register(activity, pattern.format(slice_index, bit))
+                rates.append(toggles / hertz)
+        stages.append((stage, pattern.format("S", "B"), len(rates), sum(rates) / len(rates), min(rates)))
+    return hertz, stages
+
+
+# The pass-through stages come last because they hold most of the pins
+def conditions(activity):
+    duty = macro_duty(activity)
+    found = {"lanes": lane_shares(activity), "ring": ring_duty(activity, duty),
+             "window": window_duty(activity)}
+    found["fabric_hz"], found["fabric"] = fabric_rates(activity)
+    return found
 
 
 # ------------------------------------------------------------------------------
@@ -225,6 +314,50 @@ def bank_totals(duty):
     return reads, writes
 
 
+def lane_rows(lanes):
+    return [
+        ("lane 0 loaded", f"{100 * lanes['lane0']:.1f}", lanes["pins"][0]),
+        ("lane 1 loaded, so both lanes", f"{100 * lanes['two']:.1f}", lanes["pins"][1]),
+        ("one lane alone", f"{100 * lanes['one']:.1f}", "both"),
+    ]
+
+
+def window_rows(window):
+    return [(str(entry), f"{100 * high:.1f}", name) for entry, (name, _, high) in enumerate(window)]
+
+
+def ring_rows(ring):
+    return [(str(index), f"{100 * read:.1f}", f"{100 * write:.1f}", f"{instance}.ce_in, .we_in")
+            for index, instance, read, write in ring]
+
+
+def fabric_rows(fabric):
+    return [(stage, str(count), f"{mean:.3f}", f"{least:.3f}", f"{name}.Q or .QN")
+            for stage, name, count, mean, least in fabric]
+
+
+def print_conditions(found):
+    window = found["window"]
+    print()
+    print("Completion lanes, share of the window (%)")
+    for line in table(("lanes", "share", "pin"), lane_rows(found["lanes"])):
+        print(line)
+    print()
+    print("Window entries, share of the window with the valid bit set (%)")
+    for line in table(("entry", "valid", "pin"), window_rows(window)):
+        print(line)
+    print(f"least {100 * min(high for _, _, high in window):.1f}, "
+          f"entries valid a cycle {sum(high for _, _, high in window):.2f} of {WINDOW_DEPTH}")
+    print()
+    print("Ring banks, share of the window reading and writing (%)")
+    for line in table(("bank", "read", "write", "pins"), ring_rows(found["ring"])):
+        print(line)
+    print()
+    print(f"Pass-through registers, toggles per fabric cycle at {found['fabric_hz'] / 1e6:.1f} MHz")
+    for line in table(("stage", "registers", "mean", "least", "pins"), fabric_rows(found["fabric"])):
+        print(line)
+
+
 def print_report(path, activity):
     hertz = core_hz(activity)
     duty = macro_duty(activity)
@@ -244,6 +377,7 @@ def print_report(path, activity):
     print("Toggle rate by unit")
     for line in table(("unit", "pins", "Gtoggles/s", "toggles/pin/cycle"), unit_rows(units, hertz)):
         print(line)
+    print_conditions(conditions(activity))
 
 
 def write_summary(out, activity_path, activity, figures_path, figures):
@@ -311,6 +445,52 @@ def write_summary(out, activity_path, activity, figures_path, figures):
         "",
     ]
     lines += table(("unit", "pins", "Gtoggles/s", "toggles/pin/cycle"), unit_rows(units, hertz))
+    found = conditions(activity)
+    window = found["window"]
+    lines += [
+        "",
+        "5 Completion lanes",
+        "==================",
+        "",
+        "The lanes' valid registers give the shares below (%). The pick takes",
+        "a second completion only together with a first, so in legal traffic",
+        "lane 1's share is that of cycles with two completions.",
+        "",
+    ]
+    lines += table(("lanes", "share", "pin"), lane_rows(found["lanes"]))
+    lines += [
+        "",
+        "6 Window entries",
+        "================",
+        "",
+        "Each entry's valid register is set for the share of the window given",
+        "below (%).",
+        "",
+    ]
+    lines += table(("entry", "valid", "pin"), window_rows(window))
+    lines += [
+        "",
+        f"The least share is {100 * min(high for _, _, high in window):.1f}%, and "
+        f"{sum(high for _, _, high in window):.2f} of the {WINDOW_DEPTH} entries are valid a cycle.",
+        "",
+        "7 Ring banks",
+        "============",
+        "",
+        "A ring bank reads while its chip enable is high and its write enable",
+        "low. The shares of the window are given below (%).",
+        "",
+    ]
+    lines += table(("bank", "read", "write", "pins"), ring_rows(found["ring"]))
+    lines += [
+        "",
+        "8 Pass-through registers",
+        "========================",
+        "",
+        "Toggles of each data register per fabric cycle, at a fabric clock of",
+        f"{found['fabric_hz'] / 1e6:.1f} MHz, are given below. Random data gives 0.5.",
+        "",
+    ]
+    lines += table(("stage", "registers", "mean", "least", "pins"), fabric_rows(found["fabric"]))
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -320,7 +500,7 @@ def write_summary(out, activity_path, activity, figures_path, figures):
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Macro enables and unit toggles of a sign-off activity file.")
+    parser = argparse.ArgumentParser(description="Macro enables, unit toggles and virus conditions of a sign-off activity file.")
     parser.add_argument("activity", help="activity/activity.tcl of a sign-off run")
     parser.add_argument("--summary", metavar="OUT", help="write the hand-off summary to OUT")
     parser.add_argument("--figures", metavar="FILE",

@@ -30,15 +30,14 @@ package cp_engine_model_pkg;
     bit in_order         = 0;
     bit hold             = 0;
 
-    // Every task whose number is a multiple of slow_every takes slow_extra
-    // edges more.
-    int slow_every = 0;
-    int slow_extra = 0;
-
     // With credit_after_done set, a task's credit goes out 1 to
     // credit_lag_max + 1 edges after its completion was taken.
     bit credit_after_done = 0;
     int credit_lag_max    = 0;
+
+    // With paired set, completions are offered at even edges only, so that
+    // tasks sent to two engines on neighbouring edges complete on one edge.
+    bit paired = 0;
 
     // Tasks held, and tasks kept until released even while hold is off
     held_task held[$];
@@ -202,8 +201,6 @@ package cp_engine_model_pkg;
         h.number      = number_of(task_data[61:0]);
         h.tag         = task_data[127:121];
         h.ready_edge  = now + longint'($urandom_range(latency_max, latency_min));
-        if (slow_every > 0 && h.number % slow_every == 0)
-          h.ready_edge += slow_extra;
         h.credit_edge = credit_at_done || credit_after_done
                       ? 64'h7fff_ffff_ffff_ffff
                       : now + 1 + longint'($urandom_range(credit_delay_max, 0));
@@ -241,7 +238,7 @@ package cp_engine_model_pkg;
       end
 
       // completion offer, held until taken
-      if (!done_valid) begin
+      if (!done_valid && (!paired || next_edge % 2 == 0)) begin
         if (inject_done.size() > 0) begin
           done_valid       = 1;
           done_data        = inject_done[0];

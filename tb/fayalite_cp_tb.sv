@@ -183,6 +183,8 @@ module fayalite_cp_tb;
   longint stat_two_completions;
   longint stat_waiting_banks;
   longint stat_busy_banks;
+  longint stat_held_tasks;
+  int     youngest_dispatched;
   longint credit_pin_edge[NUM_ENGINES];
   int     parked_reader[8];
 
@@ -306,6 +308,8 @@ module fayalite_cp_tb;
       if (task_valid[e] === 1'b1) begin
         dispatches++;
         model.dispatch(e, task_data[e], cycle);
+        if (number_of(task_data[e][61:0]) > youngest_dispatched)
+          youngest_dispatched = number_of(task_data[e][61:0]);
         dispatch_edges.push_back(cycle);
       end else if (task_valid[e] !== 1'b0) begin
         bench_fail($sformatf("%s_task_valid unknown at edge %0d", engine_name(e), cycle));
@@ -346,6 +350,14 @@ module fayalite_cp_tb;
           stat_waiting_banks++;
         if (banks[b] || waiting[b])
           stat_busy_banks++;
+      end
+
+      // Decode runs in order, so a task older than one already dispatched
+      // has passed decode and holds a window entry until it is dispatched.
+      foreach (model.undispatched[i]) begin
+        if (model.undispatched[i] >= youngest_dispatched)
+          break;
+        stat_held_tasks++;
       end
     end
   endfunction
@@ -1094,26 +1106,38 @@ module fayalite_cp_tb;
   // and reads and writes in every cycle. Word 27 is the complement of word
   // 100, so every address bit toggles. Task i of the stream names banks 0 to
   // 2 for even i and 3 to 5 for odd i. The host fills the ring and the window
-  // behind a held gate task first, so that both stay full while tasks then
-  // flow at one a cycle. The sets stay in step only with a fixed engine
-  // latency, which is 10 edges, so that the updates of one set meet the
-  // lookups of the other. Every fourth task takes two edges more and
-  // completes with a later task, which loads both lanes in a quarter of the
-  // cycles at a small cost in banks.
+  // behind a held gate task first, so that the ring stays full while tasks
+  // then flow at one a cycle.
+  //
+  // The engines offer completions at even edges only, so that the tasks of
+  // two neighbouring dispatch edges, one of each set, complete together and
+  // both lanes load in every other cycle. Each bank of a set then sees one
+  // lookup and one update in every two cycles. Whether these fill both
+  // cycles depends on the latency: 9 edges (9 or 10 once paired) keeps all
+  // six banks selecting in every cycle, where 7, 10 to 12 and 15 to 17 left
+  // them idle in up to a quarter of the cycles.
+  //
+  // Seven readers of a buffer whose writer is kept on vec1 hold window
+  // entries for the whole run. They name banks 0 to 5 only, because a task
+  // that names bank 6 or 7 stays at decode behind the parked lookup there.
+  // They go in after the gate, so that the gate's waiters keep their
+  // entries. With 13 tasks held, the stream keeps 8 of the 21 entries that
+  // one grant a cycle leaves valid. It kept one task a cycle with up to 9
+  // readers and lost a tenth of its cycles with 10.
   task automatic test_virus();
-    int     gate, gate_buffer, chains;
+    int     gate, gate_buffer, chains, held_writer, held_source;
     int     parked_readers[$];
     int     parked[$];
+    int     held[$];
+    real    two_pct, tasks_rate, held_tasks, busy_banks;
     longint start_edge;
     real    edges;
 
     push_config(OPCODE_CREDITS, 32'h8888_8888);
     wait_idle(500, "credits");
-    set_engines(10, 10, 0, 0, 0, 0, 0);
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      engines[e].slow_every = 4;
-      engines[e].slow_extra = 2;
-    end
+    set_engines(9, 9, 0, 0, 0, 0, 0);
+    for (int e = 0; e < NUM_ENGINES; e++)
+      engines[e].paired = 1;
     fab_valid_percent = 100;
     chains            = 24;
 
@@ -1131,6 +1155,12 @@ module fayalite_cp_tb;
       parked_reader[bank] = reader;
     end
 
+    // held writer
+    held_source = buffer_id(0, 50, 0);
+    held_writer = push_task(7, held_source);
+    engines[7].kept.push_back(held_writer);
+    wait_dispatched(held_writer, 400, "virus held writer");
+
     gate_buffer     = buffer_id(3, 121, 0);
     engines[0].hold = 1;
     gate = push_task(0, gate_buffer);
@@ -1145,6 +1175,9 @@ module fayalite_cp_tb;
       dst        = step & 1 ? b : a;
       src        = step & 1 ? a : b;
       read_only  = buffer_id(first_bank + (chain / 2 + 2) % 3, 120, 0);
+      if (i == 200)
+        for (int k = 0; k < 7; k++)
+          held.push_back(push_task(k, buffer_id(1 + k % 5, 60 + k, 0), held_source));
       void'(push_task(i % NUM_ENGINES, dst, src, i < chains ? gate_buffer : read_only));
     end
     tick(400);
@@ -1159,25 +1192,46 @@ module fayalite_cp_tb;
       tick();
     stats_on = 0;
     $display("FIGURE virus_end_ns %0.1f", $realtime);
-    edges = real'(stat_edges);
-    $display("FIGURE virus_tasks_per_cycle %0.3f", real'(stat_dispatches) / edges);
+    edges      = real'(stat_edges);
+    tasks_rate = real'(stat_dispatches) / edges;
+    two_pct    = 100.0 * real'(stat_two_completions) / edges;
+    busy_banks = real'(stat_busy_banks) / edges;
+    held_tasks = real'(stat_held_tasks) / edges;
+    $display("FIGURE virus_tasks_per_cycle %0.3f", tasks_rate);
     $display("FIGURE virus_backlog_tasks %0.1f", real'(stat_backlog) / edges);
     $display("FIGURE virus_completions_per_cycle %0.3f", real'(stat_completions) / edges);
-    $display("FIGURE virus_two_completion_cycles_pct %0.1f", 100.0 * real'(stat_two_completions) / edges);
+    $display("FIGURE virus_two_completion_cycles_pct %0.1f", two_pct);
     $display("FIGURE virus_banks_per_cycle %0.2f", real'(stat_banks) / edges);
     $display("FIGURE virus_waiting_lookup_banks_per_cycle %0.2f", real'(stat_waiting_banks) / edges);
-    $display("FIGURE virus_busy_banks_per_cycle %0.2f", real'(stat_busy_banks) / edges);
+    $display("FIGURE virus_busy_banks_per_cycle %0.2f", busy_banks);
+    $display("FIGURE virus_held_window_tasks %0.2f", held_tasks);
+
+    // virus bars
+    if (stat_edges < 2000)
+      bench_fail($sformatf("virus: window of %0d edges, expected at least 2000", stat_edges));
+    if (tasks_rate < 0.99)
+      bench_fail($sformatf("virus: %0.3f tasks a cycle, bar 0.99", tasks_rate));
+    if (two_pct < 49.0)
+      bench_fail($sformatf("virus: two completions in %0.1f%% of cycles, bar 49.0%%", two_pct));
+    if (busy_banks < 6.40)
+      bench_fail($sformatf("virus: %0.2f busy banks a cycle, bar 6.40", busy_banks));
+    if (held_tasks < 12.5)
+      bench_fail($sformatf("virus: %0.2f tasks held in the window a cycle, bar 12.5", held_tasks));
     foreach (parked[i])
       if (model.tasks[parked[i]].dispatch_edge >= 0)
         bench_fail($sformatf("virus: parked task %0d dispatched while the reader that holds its bank runs",
                              parked[i]));
+    foreach (held[i])
+      if (model.tasks[held[i]].dispatch_edge >= 0)
+        bench_fail($sformatf("virus: held task %0d dispatched while writer %0d runs", held[i], held_writer));
     foreach (parked_readers[i])
       release_task(parked_readers[i]);
+    release_task(held_writer);
     wait_idle(8000, "virus stream");
     for (int b = 0; b < 8; b++)
       parked_reader[b] = -1;
     for (int e = 0; e < NUM_ENGINES; e++)
-      engines[e].slow_every = 0;
+      engines[e].paired = 0;
   endtask
 
   task automatic test_random();
@@ -2717,6 +2771,8 @@ module fayalite_cp_tb;
     stat_two_completions        = 0;
     stat_waiting_banks          = 0;
     stat_busy_banks             = 0;
+    stat_held_tasks             = 0;
+    youngest_dispatched         = -1;
     watchdog_edges              = 3000;
     max_edges                   = 150000;
     for (int b = 0; b < NUM_BUFFERS; b++)
