@@ -124,7 +124,7 @@ signoff: gds views $(BUILD)/6_final.v
 # Records of a whole sign-off run
 # ------------------------------------------------------------------------------
 
-.PHONY: ir-before ir-maps hold-buffers critical-paths macro-power
+.PHONY: ir-before ir-maps hold-buffers critical-paths macro-power drc-windows
 
 SIGNOFF_RUN   ?= build/signoff/$(TOP)
 IR_BEFORE     := build/ir_before
@@ -149,6 +149,19 @@ ir-maps:
 # Hold buffers of a database by the class of endpoint that they serve
 hold-buffers: $(DB)
 	HOLD_DB=$(DB) $(LAYOUT) scripts/hold_buffers.tcl | grep "^hold_buffers"
+
+# The DRC deck samples 65 of the die's 325 windows a run. More seeds on the
+# same database, side by side as in make -j 3 drc-windows, and the windows
+# checked over all of them with the sign-off run's own.
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+
+build/signoff/drc_seed%/report.json: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out build/signoff/drc_seed$* -j $(SIGNOFF_JOBS) \
+	    > build/signoff/drc_seed$*.log 2>&1 || { tail -5 build/signoff/drc_seed$*.log; exit 1; }
+
+drc-windows: $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/report.json)
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_RUN) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)) \
+	    --out build/signoff/drc_windows.txt
 
 # SRAM power of the sign-off run, Liberty part and added estimate apart
 MACRO_COUNTS = --count fakeram_256x128=2 --count fakeregfile_128x64=8 --count fakeregfile_64x64=2
