@@ -453,3 +453,86 @@ their fixes are listed below.
      - Each row names its requirement and the size of the miss. The two
        measured waits moved to the plan's latency section.
      - ``signoff/pending``
+
+5 Findings on release 1.0
+=========================
+
+The signed-off release 1.0 (run 20) was read for what a chip team would not
+accept in its bench, its power-virus workload, its power figures and its
+pending rows. The findings, their fixes and the runs that cover them are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - The bench's select-order check allowed an inversion of up to 32
+       edges, because it did not model the wait for a free window entry, so
+       a select that granted a younger ready task up to 32 edges before an
+       older one passed every run. A planted swap of two entries' age
+       priority passed all 12 runs.
+     - The interface specification states eligibility for a grant from the
+       ports (section 5.7). The check has no allowance and runs in every
+       test; where the ports cannot decide, the order is free and counted.
+       The planted swap is a sign-off fault.
+     - every bench run; the fault fails 5 of 12 runs. Still open: the
+       ports bound a lookup's return only by a later grant of its bank, so
+       0 to 281 older tasks a run fall in a free interval, and the sustained
+       and virus runs miss the planted swap.
+   * - V2
+     - medium
+     - The virus had two completions in 25% of cycles against a bound of
+       about 50% at one dispatch a cycle.
+     - The engine models return completions at even edges only, so the
+       tasks of two neighbouring dispatch edges complete together. Seven
+       readers of a kept writer hold window entries. The plan derives the
+       bound (f1 + 2 f2 <= 1 + B/N, 50.2% over the virus window), and the
+       virus run fails below its bars.
+     - virus run: two completions in 50.0% of cycles (was 25.0%), 1.000
+       tasks a cycle; from the power run's activity, lane 1 valid in 50.0%
+       of cycles, every bank reading and writing in 100%, 21.00 of 24 window
+       entries valid (was 17.0), the most that one grant a cycle leaves.
+       The row stays: the requirement cannot be reached.
+   * - V3
+     - high
+     - Power and IR rested on the old virus activity, which loaded both
+       lanes in 25% of cycles and held 17 window entries.
+     - Power and IR were run again on the paired virus of V2. No rail
+       passed the limit, so the grid was not changed.
+     - run 21: 102.96 mW (was 103.00), cells 16.1% over the sustained
+       workload (was 16.3%), VDD 2.245% (was 2.249%), VSS 2.07% (was
+       2.100%), worst point unchanged
+   * - V4
+     - medium
+     - The records said that the SRAM power rested on the estimates, while
+       sign-off adds each estimate to the macro's Liberty power: 74.75 mW
+       counted against 25.0 mW of estimates in run 20.
+     - The split per macro type comes from the power run's own instance
+       report (``make macro-power``, in ``make signoff`` and ``make
+       handoff``), and the plan, the integration notes and run 20's record
+       state it and that the drop is pessimistic by the Liberty part.
+     - run 21: 49.76 mW Liberty, mostly clock-pin internal power, and
+       25.00 mW estimate of 74.76 mW; the script fails unless the parts add
+       up to the run's own macro figure
+   * - V5
+     - medium
+     - The pending row claimed without evidence that no legal input reaches
+       the state in which the surviving control mutant (bank_pipe.sv line
+       279) differs.
+     - ``make proof`` proves on the whole RTL that the state never follows
+       a reset in any bank, and that lanes load only with room in every
+       pool. A planted fault (room for five) fails the scoreboard proof and
+       the hotbank run. The hotbank run fills a pool in every bank. The
+       bench may not reach inside the design, so the property is proved
+       rather than asserted per run.
+     - ``make proof`` in ``make signoff`` and CI; sign-off faults. The
+       mutant still survives (19 of 20 control mutants); the whole-design
+       task was not seen to fail on the planted fault (undecided after 5
+       minutes).

@@ -306,12 +306,13 @@ are timed on the layout tool's own extraction, not on the sign-off SPEF.
 10 Figures
 ==========
 
-The figures below come from the release sign-off, run 20 (commit 01077e3).
+The figures below come from the release 1.1 sign-off, run 21 (commit
+4c072cb), whose database equals run 20's.
 
 ==========================================  ===========================  ====
 figure                                      value                        run
 ==========================================  ===========================  ====
-sign-off verdict                            ``SIGNOFF PASS``             20
+sign-off verdict                            ``SIGNOFF PASS``             21
 worst setup slack, func, SS / TT / FF       +107.3 / +278.4 / +300.6 ps  20
 worst hold slack, func, SS / TT / FF        +28.2 / +15.0 / +7.5 ps      20
 worst setup slack, shift, SS / TT / FF      +952.9 / +968.3 / +975.5 ps  20
@@ -320,18 +321,19 @@ fab_clk setup slack, func, SS               +238.9 ps                    20
 mean core_clk insertion, SS / TT / FF       290.8 / 220.6 / 181.8 ps     20
 mean fab_clk insertion, SS / TT / FF        178.1 / 131.1 / 105.9 ps     20
 port register skew to the mean, SS          18.4 ps, worst of both       20
-power-virus power, TT                       103.00 mW, 74.75 of it SRAM  20
-VDD drop, at virus power                    15.7 mV (2.249%)             20
-VDD drop, at 1.25 times                     19.7 mV (2.81%)              20
-VDD left to the package and chip grid       1.3 mV (0.19%)               20
-VSS drop, at virus power                    14.7 mV (2.100%)             20
-VSS drop, at 1.25 times                     18.4 mV (2.63%)              20
-VSS left to the package and chip grid       2.6 mV (0.37%)               20
-current a rail at 1.25 times virus power    184 mA, 37 mA a bump         20
+power-virus power, TT                       102.96 mW, 74.76 of it SRAM  21
+SRAM power, Liberty part and estimate       49.76 + 25.00 mW             21
+VDD drop, at virus power                    15.7 mV (2.245%)             21
+VDD drop, at 1.25 times                     19.6 mV (2.81%)              21
+VDD left to the package and chip grid       1.3 mV (0.19%)               21
+VSS drop, at virus power                    14.5 mV (2.07%)              21
+VSS drop, at 1.25 times                     18.1 mV (2.59%)              21
+VSS left to the package and chip grid       2.9 mV (0.41%)               21
+current a rail at 1.25 times virus power    184 mA, 37 mA a bump         21
 ==========================================  ===========================  ====
 
 The block takes most of the IR budget, so the package and chip grid above its
-bumps can drop only 1.3 mV on VDD and 2.6 mV on VSS at 184 mA. Either the
+bumps can drop only 1.3 mV on VDD and 2.9 mV on VSS at 184 mA. Either the
 chip's feed over the block must be close to ideal, or the block's share must
 be agreed anew; a VDD bump in the north-west of the block would lower its
 own drop most (run 19).
@@ -339,21 +341,25 @@ own drop most (run 19).
 11 Open items
 =============
 
-The items below stay open at release 1.0. They are kept, with their figures,
+The items below stay open at release 1.1. They are kept, with their figures,
 beside the sign-off configuration.
 
 ======================  ======================================================
 item                    state
 ======================  ======================================================
 virus lanes             Both wake lanes cannot be busy in every cycle at one
-                        dispatch a cycle, so the virus run has two completions
-                        in 25% of its cycles.
-oldest first            The bench's check of the select order allows 32 edges
-                        for a wait for a free window entry, which it does not
-                        model.
+                        dispatch a cycle. The virus pairs its completions and
+                        has two in 50.0% of its cycles, against a bound of
+                        50.2%, and holds 21 of the 24 window entries valid,
+                        the most that one grant a cycle leaves.
+oldest first            The bench judges every grant with no allowance, but
+                        where the ports cannot tell whether an older task was
+                        ready, the order is free and is not judged (0 to 281
+                        older tasks a run).
 gate enable mutant      One control mutant, of a clock-gate enable in
-                        scoreboard bank 7, survives. No legal input reaches
-                        the state in which it differs.
+                        scoreboard bank 7, survives. A proof on the whole RTL
+                        (``make proof``) shows that the state in which it
+                        differs never follows a reset.
 VDD drop                Above the 2.2% aim, below the 2.4% limit, in the
                         north-west scoreboard rows (section 7).
 ======================  ======================================================

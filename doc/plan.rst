@@ -796,9 +796,9 @@ every later task at decode, and none waits in a bank queue. With these 13
 held tasks the stream keeps 8 entries valid. In a sweep on the RTL, 7 to 9
 held readers gave 21 valid entries in every cycle at one task a cycle, and 10
 lowered dispatch to 0.900 tasks a cycle, so the stream needs 6 entries and 7
-readers leave a margin of two. The power run on the final netlist measured
-21.00 of the 24 entries valid on average, entries 0 to 8 and 13 to 16 in
-every cycle of the window and the other eleven in 73% of the cycles.
+readers leave a margin of two. The power run of run 21 measured 21.00 of
+the 24 entries valid on average, entries 0 to 8 and 13 to 16 in every cycle
+of the window and the other eleven in 73% of the cycles.
 
 The held readers follow the first 200 tasks of the stream, so they are
 decoded after the gate is released and the tasks that wait on the gate keep
@@ -811,9 +811,9 @@ lookup, and at least 12.5 tasks a cycle are held in the window. The bench
 counts as held every undispatched task older than the youngest task
 dispatched so far, which decode, working in order, has already placed in the
 window. It cannot see the stream's own entries, so the count is a lower bound
-(13.00 in the virus). The power run measured each ring bank reading in
-50.0% and writing in 48.0% of the window's cycles, and 0.501 toggles per
-fabric cycle on the pass-through registers.
+(13.00 in the virus). The power run of run 21 measured each ring bank
+reading in 50.0% and writing in 48.0% of the window's cycles, and 0.501
+toggles per fabric cycle on the pass-through registers.
 
 Dispatch is one task a cycle, so completions average at most one a cycle and
 both lanes cannot be busy every cycle in steady state. Take a window of N
@@ -832,10 +832,10 @@ a cycle, the two kept readers of the parked lookups and the kept writer of
 the held readers, so over the 2,600 cycles of the virus window f2 is at most
 50.2%. The engines offer completions at even edges only, so that the tasks
 dispatched on two neighbouring edges complete on one edge and both lanes load
-in every other cycle. The virus run of the sign-off bench measured two completions in 50.0%
-of the window's cycles, at 1.000 tasks and 1.000 completions a cycle, and in
-the power run's activity lane 1's valid register is set in 50.0% of the
-cycles and lane 0's alone in none.
+in every other cycle. The virus run of the sign-off bench measured two
+completions in 50.0% of the window's cycles, at 1.000 tasks and 1.000
+completions a cycle, and in the power run's activity of run 21 lane 1's
+valid register is set in 50.0% of the cycles and lane 0's alone in none.
 
 A bank selects at most one word a cycle, reading it in the select cycle and
 writing it one cycle later, so the bound is a read and a write in every cycle

@@ -39,6 +39,7 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 19    M7 over register banks       +83.6       0          +8.1       0         0        19,885     90,348
 19c   M7 over the whole core       stopped     n/a        n/a        1         n/a      19,857     90,193
 20    release, whole sign-off      +107.3      0          +7.5       0         0        19,896     90,450
+21    release 1.1, paired virus    +107.3      0          +7.5       0         0        19,896     90,450
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -54,4 +55,6 @@ Runs 17 to 19 give the flow's figures and its placed instance count, and
 run 20 sign-off's slack and placed cells with the flow's area. Records: runs 07 to 12
 (global route overflow), run 13 (first whole sign-off), runs 14 to 16 (power
 grid and IR), run 16 (sign-off), runs 17 and 18 (scan order and ring select),
-run 19 (IR hot spots) and run 20 (release sign-off).
+run 19 (IR hot spots), run 20 (release sign-off) and run 21 (release 1.1
+sign-off, with the paired virus, the release bars and further DRC windows).
+Run 21 rebuilt run 20's database, so its flow figures are run 20's.

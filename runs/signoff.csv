@@ -10,14 +10,15 @@ fayalite_cp,bench_sustained_end_ns,3739.3
 fayalite_cp,bench_sustained_start_ns,739.3
 fayalite_cp,bench_sustained_tasks_per_cycle,1
 fayalite_cp,bench_tagpool_peak_tasks_in_flight,128
-fayalite_cp,bench_virus_backlog_tasks,410.9
-fayalite_cp,bench_virus_banks_per_cycle,5.13
-fayalite_cp,bench_virus_busy_banks_per_cycle,7.13
+fayalite_cp,bench_virus_backlog_tasks,422.7
+fayalite_cp,bench_virus_banks_per_cycle,4.44
+fayalite_cp,bench_virus_busy_banks_per_cycle,6.44
 fayalite_cp,bench_virus_completions_per_cycle,1
-fayalite_cp,bench_virus_end_ns,4536.8
-fayalite_cp,bench_virus_start_ns,1286.8
+fayalite_cp,bench_virus_end_ns,4569.3
+fayalite_cp,bench_virus_held_window_tasks,13
+fayalite_cp,bench_virus_start_ns,1319.3
 fayalite_cp,bench_virus_tasks_per_cycle,1
-fayalite_cp,bench_virus_two_completion_cycles_pct,25
+fayalite_cp,bench_virus_two_completion_cycles_pct,50
 fayalite_cp,bench_virus_waiting_lookup_banks_per_cycle,2
 fayalite_cp,cell_area_um2,14210.3
 fayalite_cp,core_area_um2,29260.3
@@ -27,7 +28,7 @@ fayalite_cp,exceptions,6
 fayalite_cp,hold_slack_ns,0.007476
 fayalite_cp,max_delays_ns,2.25
 fayalite_cp,period_ns,1.25
-fayalite_cp,power_mw,103.003
+fayalite_cp,power_mw,102.958
 fayalite_cp,setup_slack_ns,0.107286
 fayalite_cp,synth_cells,73281
 fayalite_cp,timed_endpoints,76186
