@@ -852,9 +852,10 @@ lookup and one update in every two cycles, and whether these fill both cycles
 depends on the engine latency. A latency of 9 edges (9 or 10 once paired)
 kept all six banks selecting in every cycle (every bank's read and write
 enables high in 100.0% of the power run's window), where 7, 10 to 12 and 15
-to 17 edges left them idle in up to a quarter of the cycles. The bench counts only
-the banks named by tasks taken or completed in each cycle (4.44 a cycle, 6.44
-with the parked lookups), not the accesses that the queues and pools defer.
+to 17 edges left them idle in up to a quarter of the cycles. The bench
+counts only the banks named by tasks taken or completed in each cycle (4.44
+a cycle, 6.44 with the parked lookups), not the accesses that the queues and
+pools defer.
 The bench cannot see inside the block, so the share of cycles with two
 completions, each window entry's valid bit, each bank's read and write
 enables, the ring banks' reads and writes and the pass-through registers'
