@@ -899,3 +899,144 @@ The RTL is frozen at commit 22e72e2, the last change to ``rtl/``, with
 ``WINDOW_DEPTH`` 24 and the 248.4 x 124.2 um outline. From then on an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit message.
+
+15 Power and area recovery
+==========================
+
+Release 1.1 closed timing with margin to spare, and the first closure spent
+area and power that a chip team takes back before integration. This section
+plans that recovery on the frozen outline. Function, the scan chains and the
+equivalence of the netlist with the RTL stay as they are, and the testbench
+is not changed.
+
+15.1 Starting point
+-------------------
+
+The costs below are those of run 21, read from its final database and from
+its sign-off power run of the sustained workload (the power run's own
+instance report, grouped by instance name).
+
+=================================  ============  ==========================
+cost                               run 21        read from
+=================================  ============  ==========================
+placed instances                   90,450        design figures, final
+hold buffers                       5,136         hold buffer count by class
+hold buffers, D from a port        2,068         hold buffer count by class
+hold buffers, output port          1,091         hold buffer count by class
+hold buffers, SRAM input           799           hold buffer count by class
+inverters in the synthesis netlist 12,853        synthesis cell report
+SRAM Liberty power, virus          49.76 mW      SRAM power split
+SRAM clock-pin power, virus        47.37 mW      SRAM power split
+power, sustained                   99.02 mW      sustained power run
+cells, sustained                   24.30 mW      power margin script
+=================================  ============  ==========================
+
+Of the sustained cell power, the flops take 8.60 mW, the clock buffers 6.03,
+logic 2.91, inverters named by synthesis 1.77, inverters and buffers of
+timing repair 2.16, port buffers 1.27, hold buffers 1.22 and clock gates
+0.34 mW.
+
+15.2 Port registers and hold
+----------------------------
+
+The port budgets count from the mean clock arrival. Sign-off's derates time
+the outside launch at the early arrival of the reference register and the
+capture at the late arrival of the port register, so at FF, with a mean
+latency of 181 ps on ``core_clk`` and 106 ps on ``fab_clk``, an input path
+from a port needs about 10% of the latency (18 and 11 ps) plus the 10 ps
+hold uncertainty plus the flop's hold time (about 7 ps) before it meets
+hold. The input buffer and its wire give about 12 ps. Before hold repair in
+run 21, all 514 fabric input registers and 166 of 417 core input registers
+missed hold by up to 30 ps, and the repair put two to five buffers before
+each (2,068 in all). The port registers sat within 10 ps of the mean, so
+the shortfall is structural, not a stray clock branch.
+
+The fix is a deliberate offset. The tree builder takes a latency on the
+clock pins of the input port registers, 30 ps ahead of the clock at SS,
+and builds it as skew. Sign-off allows port registers 5% of the period from
+the mean (62.5 ps on ``core_clk``, 50 ps on ``fab_clk``), and run 21 used
+18 ps of it. The input setup budgets lose those 30 ps, and run 21 had 289 ps
+of setup slack on the fabric inputs.
+
+The output ports met hold before repair at the clock tree stage (258 core
+output registers with 0 to 10 ps to spare). Their 1,071 buffers before the
+``dma`` and ``vec`` task outputs came in at the global route stage, where
+the hold repair with the scan enable free found 5 ends under the 5 ps margin
+and added 1,282 buffers, padding ends that met it narrowly, and then padded
+577 more ends with 282. The repair now buffers only the ends that miss the
+margin and pads none. The margin stays at 5 ps, and the ECO stage on the
+routed database, with the parasitics of sign-off, repairs any end that then
+misses. The clock report states the port registers' offsets.
+
+The SRAM inputs (799 buffers) need 55 ps of hold at the macro. The macro
+clock pins stay at the arrival of the flops around them (section 9), because
+the worst setup paths of run 21 end at the scoreboard macros' write data.
+
+15.3 Register polarity
+----------------------
+
+The kit's scan flop has only an inverted output. Synthesis kept every
+register at the RTL's polarity, so a flop that feeds a register, a port or
+a macro, or logic that cannot absorb the inversion, needs an inverter after
+it. Letting synthesis store the complement where that saves the inverter
+removes most of them. The chains shift through QN to SI whatever a register
+stores, so the shift simulation is unchanged. A register that stores the
+complement resets to the complement of its RTL value through the same
+synchronous reset logic, so the four-state run still sees every control
+output known. The equivalence checks pair registers by name and must prove
+each inverted register against its RTL register. Where a check needs a
+register's polarity kept, the register keeps it and the check, the count and
+the reason are recorded. The project's own script counts the inverters
+driven by a flop's QN at synthesis and on the final netlist.
+
+15.4 SRAM clock gates
+---------------------
+
+Each SRAM clock pin draws its Liberty internal power on every edge (1.35 pJ
+a transition on a scoreboard bank's pin), whether the macro is accessed or
+not. Each wrapper puts a clock gate in front of each macro clock pin,
+enabled by the same enable that the macro samples on that edge. The macro
+models hold their read data and contents when the enable is low, so the
+gated macro behaves exactly as the ungated one. In ``shift`` the wrappers
+already hold every enable low, and the gates' test enable is tied low, so
+the macros are not clocked during a shift. The gate's enable must settle
+before the clock edge at the gate, which comes one gate delay before the
+edge at the macro.
+
+On the sustained workload the scoreboard banks 1 to 7 are enabled in 53 to
+58% of cycles, so gating saves about 13.5 mW of their 31 mW. The ring and
+payload banks are enabled in every sustained cycle and save nothing there.
+On the virus the ring banks are accessed in 50% of cycles and save about
+2.4 mW, so the virus power and the IR drop fall a little. The
+specification's estimates per macro are added as before.
+
+In the layout the gate takes the place of the buffer that hung each macro
+clock pin on the register tree, driven one level higher, so that the macro
+pin keeps about its present arrival.
+
+15.5 Expected result
+--------------------
+
+The expected figures against the release targets are listed below.
+
+==============================  =========  ===========  ==============
+figure                          run 21     target       expected
+==============================  =========  ===========  ==============
+hold buffers                    5,136      2,500        about 2,000
+polarity inverters              counted    half         over half
+placed instances                90,450     81,400       about 80,000
+power, sustained                99.02 mW   89.1 mW      about 84 mW
+cells, sustained                24.30 mW   21.9 mW      about 22.5 mW
+==============================  =========  ===========  ==============
+
+The cell power target is the tightest. The inverters and buffers removed
+above carry about 1.5 to 2 mW. If the routed design misses it, the timing
+repair after global routing trades spare setup slack for smaller cells,
+holding at least 60 ps of setup slack at SS on the core clock.
+
+Every change keeps the release margins of section 13: setup at SS of at
+least +60 ps on the core clock and +150 ps on the fabric clock, hold at or
+above 0 at every corner in both modes, static IR of at most 2.4% on either
+rail on the virus with VDD not above 2.30%, the clock targets of section 9,
+SLVT at most 35%, no global route overflow, clean DRC and LVS, and coverage
+of 100% of lines and branches.
