@@ -60,7 +60,7 @@ START_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_LOG      ?= $(BUILD)/3_place.log
 OWN_CHECKS    := build/own_checks
 
-.PHONY: scan-sim xsim figures power-virus power-sustained power-margin
+.PHONY: scan-sim xsim polarity-inverters figures power-virus power-sustained power-margin
 
 scan-sim: $(NETLIST)
 	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift_sim.tcl $(NETLIST) $(SCAN_LOG) $(OWN_CHECKS)/scan_sim
@@ -68,6 +68,13 @@ scan-sim: $(NETLIST)
 # Plusargs such as +core_reset_edges=N go in XSIM_ARGS.
 xsim: $(NETLIST)
 	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/four_state_sim.tcl $(NETLIST) $(OWN_CHECKS)/xsim $(XSIM_ARGS)
+
+# Inverters behind the inverted output of a flop, by what they drive. A bar
+# is given as in make polarity-inverters NETLIST=build/flow/6_final.v POLARITY_MAX=N
+POLARITY_MAX ?=
+
+polarity-inverters: $(NETLIST)
+	python3 scripts/polarity_inverters.py $(NETLIST) $(if $(POLARITY_MAX),--max $(POLARITY_MAX))
 
 # The utilization band is judged at placement, as in
 # make figures DB=build/flow/6_final.odb FIGURES_STAGE=final
@@ -116,6 +123,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) macro-power || status=1; \
 	$(MAKE) proof || status=1; \
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) polarity-inverters $(FINAL_DESIGN) || status=1; \
 	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
 	    --summary build/signoff/virus_activity.rst || status=1; \
 	exit $$status
