@@ -71,4 +71,5 @@ report_results                      > $out/results.rpt
 report_cell_usage                   > $out/cells.rpt
 report_checks -path_count 20        > $out/paths.rpt
 report_estimate                     > $out/estimate.rpt
+write_register_record -stored $out/registers.tsv
 write_netlist $out/$top.v
