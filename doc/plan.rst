@@ -187,7 +187,11 @@ no update of that epoch remains in the lanes, the pools or the bank stages.
 
 The twelve macros are the platform's fakeram and fakeregfile views. Each sits
 behind its wrapper (``ring_bank``, ``scoreboard_bank``, ``payload_bank``),
-which holds the write and chip enables off in ``shift``. The scoreboard uses
+which holds the write and chip enables off in ``shift``. Each macro clock pin
+is driven by a clock gate that the enable of its own port opens, so a port is
+clocked only in the cycles in which it is accessed. These gates have their
+test enable tied low, because the macros are in no scan chain, and the macro
+clocks stay off in ``shift``. The scoreboard uses
 the bit masks to write one entry of a word, and the payload banks write whole
 words. The platform's fakeregfile model
 has single-port pins that do not match its LEF, so the project writes its own
@@ -544,7 +548,9 @@ latencies of the halves within half a buffer (8 ps), and the tree builder
 builds the rest below the taps. The 22
 macro clock pins are hung on the register tree after the tree is built, not
 on a separate macro tree, so that the banks are clocked with the flops that
-read them. Clock wires are estimated on M5 and the tree uses LVT buffers.
+read them. Each pin's clock gate takes its clock one level above the leaf
+buffer of the nearest ungated flops and drives a twin of that leaf buffer
+placed at the pin. Clock wires are estimated on M5 and the tree uses LVT buffers.
 ``fab_clk`` has its own small tree in the two fabric bands.
 
 The targets at SS are listed below. The project's own script measures them.
@@ -683,9 +689,9 @@ at every flop, and the shift simulation expects that. ``scan_en`` gets a
 buffer tree.
 
 In ``shift`` both clocks run at 100 MHz from the tester, ``scan_en`` is 1 by
-case analysis, every clock gate is open through its test enable and every
-SRAM write and chip enable is held off. A scan shift simulation flushes a
-pattern through every chain.
+case analysis, every register clock gate is open through its test enable,
+and the SRAM clock gates and every SRAM write and chip enable are held off.
+A scan shift simulation flushes a pattern through every chain.
 
 12 Verification
 ===============

@@ -19,8 +19,19 @@ module ring_bank (
   assign chip_enable  = enable & ~scan_en;
   assign write_enable = write & ~scan_en;
 
+  // Macro clock in access cycles only
+  logic ram_clock;
+
+  // The macro is in no scan chain, so its clock stays off in shift.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (1'b0),
+    .gated_clk   (ram_clock)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -21,12 +21,31 @@ module scoreboard_bank (
   assign macro_read_enable  = read_enable & ~scan_en;
   assign macro_write_enable = write_enable & ~scan_en;
 
+  // Each port clocked in its own access cycles
+  logic read_clock;
+  logic write_clock;
+
+  // The macro is in no scan chain, so both clocks stay off in shift.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clock)
+  );
+
   fakeregfile_128x64 u_regfile (
-    .rclk      (clk),
+    .rclk      (read_clock),
     .ren_in    (macro_read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clock),
     .wen_in    (macro_write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
