@@ -21,15 +21,30 @@ mutants:
 model:
 	$(MAKE) -C model
 
-# The update pool property on the whole RTL with the macros' models; only a proof
-# passes, so an undecided or failed task stops the target
+# Formal proofs: the update pool property on the whole RTL with the macros'
+# models, the oldest-first grant on the window and select, and the decode rule
+# that the grant proof assumes. Only a proof passes, so an undecided or failed
+# task stops the target. The pool and age order proofs run side by side.
+define prove
+@mkdir -p build/formal
+sby -f -d build/formal/$(1)_$(2) tb/$(1).sby $(2) > build/formal/$(1)_$(2).log 2>&1 \
+    || { tail -5 build/formal/$(1)_$(2).log; exit 1; }
+@grep -q "DONE (PASS" build/formal/$(1)_$(2).log \
+    || { echo "proof: no DONE (PASS in build/formal/$(1)_$(2).log"; exit 1; }
+@echo "proof: $(1) $(2) PASS"
+endef
+
+.PHONY: proof-pool-room proof-age-order
+
 proof:
-	@mkdir -p build/formal
-	sby -f -d build/formal/pool_room_whole tb/pool_room.sby whole > build/formal/pool_room_whole.log 2>&1 \
-	    || { tail -5 build/formal/pool_room_whole.log; exit 1; }
-	@grep -q "DONE (PASS" build/formal/pool_room_whole.log \
-	    || { echo "proof: no DONE (PASS in build/formal/pool_room_whole.log"; exit 1; }
-	@echo "proof: pool_room whole PASS"
+	@$(MAKE) --no-print-directory -j 2 proof-pool-room proof-age-order
+
+proof-pool-room:
+	$(call prove,pool_room,whole)
+
+proof-age-order:
+	$(call prove,age_order,grant)
+	$(call prove,age_order,decode)
 
 # ------------------------------------------------------------------------------
 # CI

@@ -73,6 +73,12 @@ reason = "asynchronous reset pins, each into a two-flop synchronizer of its own 
 patch = "tests/faults/age_swap.patch"
 fails = "bench"
 
+[[fault]]
+name    = "age_swap_proof"
+patch   = "tests/faults/age_swap.patch"
+command = "sby -f -d build/formal/age_swap tb/age_order.sby grant"
+says    = "DONE (FAIL"
+
 # Update pool room
 [[fault]]
 patch = "tests/faults/pool_room.patch"
@@ -82,4 +88,10 @@ fails = "bench:run/test=hotbank"
 name    = "pool_room_proof"
 patch   = "tests/faults/pool_room.patch"
 command = "sby -f -d build/formal/pool_room tb/pool_room.sby scoreboard"
+says    = "DONE (FAIL"
+
+[[fault]]
+name    = "stale_lane_proof"
+patch   = "tests/faults/stale_lane.patch"
+command = "sby -f -d build/formal/stale_lane tb/pool_room.sby whole"
 says    = "DONE (FAIL"
