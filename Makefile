@@ -25,7 +25,7 @@ CORE_MARGIN            := 2.16
 PLACE_DENSITY          := uniform
 SCAN_CORE_CHAINS       := 15
 SCAN_FABRIC_CHAINS     := 1
-SETUP_MARGIN           := 0
+SETUP_MARGIN           := 40
 HOLD_MARGIN            := 5
 
 # Global route reserve on M2 to M4 and on M5 to M7
@@ -36,9 +36,9 @@ ROUTE_ADJUSTMENT_HIGH  := 0.10
 ROUTE_OVERFLOW_ALLOWED := 0
 ROUTE_ITERATIONS       := 64
 
-# The filler placer wants fill cells of each implant in the rows, so both
-# flavours in use get their own.
-FILL_CELLS             := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+# The filler placer wants fill cells of each implant in the rows, so each
+# flavour in use gets its own.
+FILL_CELLS             := $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                           DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                           DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

@@ -14,15 +14,31 @@ source flow/setup.tcl
 # the repair sees the slack that sign-off reports.
 set spef_dir $::env(ECO_PARASITICS)
 if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-    read_spef -corner slow $spef_dir/SS.spef
-    read_spef -corner fast $spef_dir/FF.spef
+    set spef_files [list slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
     puts "ECO: parasitics of $spef_dir"
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/6_eco_before.spef
-    read_spef $build/6_eco_before.spef
+    set spef_files [list {} $build/6_eco_before.spef]
     puts "ECO: parasitics extracted here"
 }
+
+proc read_parasitics {files} {
+    foreach {corner file} $files {
+        if {$corner eq ""} {
+            read_spef $file
+        } else {
+            read_spef -corner $corner $file
+        }
+    }
+}
+
+# The port budgets name the register nearest the mean arrival, which moves
+# with the wires. As in sign-off, the constraints are read again on the
+# routed parasitics, and these once more behind them.
+read_parasitics $spef_files
+read_sdc $::env(SDC_FILE)
+read_parasitics $spef_files
 
 # ------------------------------------------------------------------------------
 # Violations
@@ -45,13 +61,17 @@ proc shift_hold_slack {} {
     return $slack
 }
 
+# Routed hold is held to 2 ps, because sign-off's extraction read 0.8 ps less
+# hold than this one on the run 21 layout.
+set eco_hold_margin 2.0
+
 proc violations {} {
     set setup [worst_slack -max -corner slow]
     set hold  [worst_slack -min -corner fast]
     set scan  [shift_hold_slack]
     set limits [limit_violations]
     puts [format "ECO: setup %.1f ps, hold %.1f ps, scan hold %.1f ps, %d limit violations" $setup $hold $scan $limits]
-    expr {$setup < 0 || $hold < 0 || $scan < 0 || $limits > 0}
+    expr {$setup < 0 || $hold < $::eco_hold_margin || $scan < $::eco_hold_margin || $limits > 0}
 }
 
 set block [ord::get_db_block]
@@ -82,9 +102,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+hold_repair_cells
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_case_analysis 0 [get_ports scan_en]
 
 foreach inst $fixed {

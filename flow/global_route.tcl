@@ -46,11 +46,12 @@ flow_report 5_1_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_repair_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # Scan shift paths, as after the tree.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

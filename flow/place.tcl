@@ -226,7 +226,13 @@ scan_enable_tree 24 12
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-buffer_ports
+
+# The port buffers are RVT rather than the fastest small buffer (SLVT), so
+# that a port path brings more of its own hold at FF: with the derates an
+# input path needs about 35 ps, and the SLVT buffer gave 12.
+unset_dont_use [get_lib_cells BUFx4_ASAP7_75t_R]
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+set_dont_use [get_lib_cells BUFx4_ASAP7_75t_R]
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement

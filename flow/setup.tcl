@@ -56,9 +56,15 @@ read_sdc $::env(SDC_FILE)
 # Cells, layers and wires
 # ------------------------------------------------------------------------------
 
-# RVT is kept for leakage recovery after the tree, so repairs use LVT and SLVT.
+# RVT serves the port buffers alone, so repairs use LVT and SLVT.
 # Weak and skinny cells crowd the pins.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# Hold repair may take the kit's delay cells, which the rule above keeps out
+# of every other repair: one gives the delay of three or four buffers.
+proc hold_repair_cells {} {
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+}
 
 # Signals stay on M7 and below, M8 and M9 carry power only.
 proc flow_layers {} {
