@@ -9,6 +9,7 @@ source flow/scan.tcl
 plan_regions
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc port_net {name} {
     [[ord::get_db_block] findBTerm $name] getNet
@@ -56,18 +57,38 @@ proc gated_levels {net} {
 # ------------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, clocked well ahead of the
-# flops around them, so the SRAM clock pins leave the clock here and join the
-# register tree once it is built.
-set sram_pins {}
+# flops around them. Each macro clock pin sits behind a clock gate of its
+# wrapper, so those gates leave the clock here and join the register tree
+# once it is built.
+proc is_sram_gate {inst} {
+    if {![is_clock_gate $inst]} {
+        return 0
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set sram_gates {}
 foreach iterm [[port_net core_clk] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_pins $iterm
+        error "cts: [[$iterm getInst] getName] is clocked without its gate"
+    }
+    if {[$iterm isInputSignal] && [is_sram_gate [$iterm getInst]]} {
+        lappend sram_gates $iterm
     }
 }
-foreach iterm $sram_pins {
+foreach iterm $sram_gates {
     $iterm disconnect
 }
-puts "Clock: [llength $sram_pins] SRAM clock pins held off the tree"
+puts "Clock: [llength $sram_gates] SRAM clock gates held off the tree"
 
 # ------------------------------------------------------------------------------
 # Core clock trunk
@@ -139,7 +160,10 @@ detailed_placement
 # Each net behind a clock gate gets its own tree, or its gate would drive all
 # its flops. The trees are built from the deepest gates up, so that every
 # level sees the latency behind the gates it feeds and balances against it;
-# built in one call, the gated branches came out about 120 ps late.
+# built in one call, the gated branches came out about 120 ps late. The
+# trees behind the gates span a few rows and take no wider rule: their root
+# nets with one took two tracks each across the in-flight rows, and left a
+# gcell edge there two tracks over after timing repair.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 proc build_trees {clock roots arguments} {
@@ -156,7 +180,7 @@ proc build_trees {clock roots arguments} {
         set nets [dict get $levels $index]
         puts "Clock: $clock gate level [expr {$index + 1}], [llength $nets] nets"
         clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] \
-            -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L {*}$arguments
+            -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none {*}$arguments
     }
     puts "Clock: $clock roots, [llength $roots] nets"
     clock_tree_synthesis -clk_nets [lmap net $roots { $net getName }] \
@@ -192,12 +216,25 @@ while {[llength $nets]} {
     }
 }
 
-# An SRAM clock pin loads a net like some fifty flops, so each gets a buffer
-# of its own, a twin of the leaf buffer of the nearest ungated flop, driven
-# from the same net as that leaf buffer.
+# An SRAM clock pin loads a net like some fifty flops, so its gate drives a
+# twin of the leaf buffer of the nearest ungated flop, placed at the pin. The
+# gate takes its clock one level above that leaf buffer, so that gate and
+# buffer together come about where the leaf buffer does.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set index 0
-foreach iterm $sram_pins {
-    lassign [location_um $iterm] x y
+foreach gate_pin $sram_gates {
+    set gate [$gate_pin getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set pins [lmap iterm [$gated getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    lassign [location_um [lindex $pins 0]] x y
     set best_distance 1e9
     foreach flop $ungated {
         lassign $flop flop_x flop_y net
@@ -207,11 +244,16 @@ foreach iterm $sram_pins {
             set leaf $net
         }
     }
-    set driver [lindex [lmap other [$leaf getITerms] { if {[$other isOutputSignal]} { $other getInst } else continue }] 0]
-    set parent [[$driver findITerm A] getNet]
-    trunk_buffer [[$driver getMaster] getName] sram_clock_$index $x $y $parent [list $iterm]
-    puts [format "Clock: %s/%s buffered from %s beside %s" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] [$leaf getName]]
+    set leaf_driver [driver_of $leaf]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set source $parent
+    set parent_driver [driver_of $parent]
+    if {$parent_driver ne "" && [regexp {^(BUF|INV)} [[$parent_driver getMaster] getName]]} {
+        set source [[$parent_driver findITerm A] getNet]
+    }
+    $gate_pin connect $source
+    trunk_buffer [[$leaf_driver getMaster] getName] sram_clock_$index $x $y $gated $pins
+    puts [format "Clock: %s on %s, beside %s" [$gate getName] [$source getName] [$leaf getName]]
     incr index
 }
 detailed_placement
@@ -265,6 +307,51 @@ while {abs($east - $west) > 8.0 && $index < 4} {
 }
 
 # ------------------------------------------------------------------------------
+# Late leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder keeps the same number of levels on every branch, so a leaf
+# of a few flops at the end of a short branch can hang behind a buffer that
+# drives that leaf buffer alone. On a trial layout four flops came 8 ps later
+# than any other for that reason. Such a buffer is taken out where it feeds
+# the latest flop, while the core skew is over 38 ps, 2 ps inside the target.
+proc core_latencies {} {
+    set found {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+        with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+        if {[regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            lappend found [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+        }
+    }
+    lsort -real -index 0 $found
+}
+
+set index 0
+while {$index < 4} {
+    set times [core_latencies]
+    set skew [expr {[lindex $times end 0] - [lindex $times 0 0]}]
+    if {$skew <= 38.0} {
+        break
+    }
+    set latest [[$block findInst [string range [lindex $times end 1] 0 end-4]] findITerm CLK]
+    set leaf_driver [driver_of [$latest getNet]]
+    set feeder [driver_of [[$leaf_driver findITerm A] getNet]]
+    set fed [[$feeder findITerm Y] getNet]
+    if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]
+        || [llength [lmap iterm [$fed getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] != 1} {
+        break
+    }
+    set upstream [[$feeder findITerm A] getNet]
+    [$leaf_driver findITerm A] disconnect
+    [$leaf_driver findITerm A] connect $upstream
+    puts [format "Clock: core skew %.1f ps, %s taken out ahead of %s" $skew [$feeder getName] [$leaf_driver getName]]
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $fed
+    estimate_parasitics -placement
+    incr index
+}
+
+# ------------------------------------------------------------------------------
 # Clock buffer spacing
 # ------------------------------------------------------------------------------
 
@@ -274,6 +361,7 @@ while {abs($east - $west) > 8.0 && $index < 4} {
 set clock_buffers [lmap inst [$block getInsts] {
     if {[regexp {^(clkbuf_|core_clk_|sram_clock_)} [$inst getName]]} { $inst getName } else continue
 }]
+lappend clock_buffers {*}[lmap iterm $sram_gates { [$iterm getInst] getName }]
 set_placement_padding -instances [get_cells $clock_buffers] -left $plan(clock_padding) -right $plan(clock_padding)
 detailed_placement
 puts "Clock: [llength $clock_buffers] clock buffers spaced by $plan(clock_padding) sites"
@@ -316,12 +404,13 @@ flow_report 4_cts_before_repair
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_repair_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 
 # Scan shift paths are masked by the functional case analysis on scan_en.
 # Freed, the chains' SI pins get their hold repair against the same tree.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
