@@ -75,7 +75,7 @@ START_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_LOG      ?= $(BUILD)/3_place.log
 OWN_CHECKS    := build/own_checks
 
-.PHONY: scan-sim xsim polarity-inverters figures power-virus power-sustained power-margin
+.PHONY: scan-sim xsim polarity-inverters instance-classes figures power-virus power-sustained power-margin
 
 scan-sim: $(NETLIST)
 	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift_sim.tcl $(NETLIST) $(SCAN_LOG) $(OWN_CHECKS)/scan_sim
@@ -90,6 +90,10 @@ POLARITY_MAX ?=
 
 polarity-inverters: $(NETLIST)
 	python3 scripts/polarity_inverters.py $(NETLIST) $(if $(POLARITY_MAX),--max $(POLARITY_MAX))
+
+# Placed instances by class, as in make instance-classes NETLIST=build/flow/6_final.v
+instance-classes: $(NETLIST)
+	python3 scripts/instance_classes.py $(NETLIST)
 
 # The utilization band is judged at placement, as in
 # make figures DB=build/flow/6_final.odb FIGURES_STAGE=final
@@ -139,6 +143,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) proof || status=1; \
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) polarity-inverters $(FINAL_DESIGN) || status=1; \
+	$(MAKE) instance-classes $(FINAL_DESIGN) || status=1; \
 	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
 	    --summary build/signoff/virus_activity.rst || status=1; \
 	exit $$status
