@@ -536,3 +536,149 @@ listed below.
        mutant still survives (19 of 20 control mutants); the whole-design
        task was not seen to fail on the planted fault (undecided after 5
        minutes).
+
+6 Findings on the recovery plan
+===============================
+
+The recovery plan of release 1.2 (plan, section 15) was read against the
+interface specification, the rest of the plan, the integration notes, the
+constraints, the wrappers and models, the layout scripts and run 21's
+reports before any change was made. Three small experiments stood beside the
+reading: a zero-delay run of a gated scoreboard macro against an ungated one,
+a synthesis and equivalence run of a five-register block with and without
+the polarity rule, and a read of the kit's clock gate tables. The findings,
+their fixes and the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - Sign-off's equiv and rtl checks pair registers by name, so a register
+       that stores its complement may fail them. The plan assumed it would not.
+     - Three builds tried (plan, section 15.3). The one that stores complements
+       (3,220 flops) fails sign-off's rtl check on 14,613 of 17,405 registers.
+       The polarity rule stays.
+     - sign-off's rtl check on the trial build (3 of 6 items failed). In run 22
+       rtl and equiv pass with the rule kept. The polarity target stays open.
+   * - P2
+     - high
+     - ``scripts/virus_activity.py`` reads each valid flop's QN as the
+       complement. A flop storing the complement would read as 3.00 of 24
+       window entries instead of 21.00.
+     - The polarity rule stays, so every flop stores the RTL value, which the
+       synthesis register record shows for each build.
+     - register record of run 22, in which no flop stores the complement, and
+       the virus activity summary of run 22
+   * - P3
+     - high
+     - A 30 ps offset of the input port registers would break the core (40 ps)
+       and fabric (25 ps) skew targets of the clock report.
+     - The offset was tried and dropped (plan, section 15.2). The skew targets
+       are unchanged.
+     - clock report of run 22, skew core 36.6 ps, fabric 21.1 ps
+   * - P4
+     - high
+     - Half of ``fab_clk``'s registers are input registers, so an offset of
+       them moves the mean and the reference register with them.
+     - Confirmed by the trial: the fabric input registers stayed within 10 ps
+       of the mean. No offset is built.
+     - the offset trials recorded in plan section 15.2
+   * - P5
+     - high
+     - An offset of 30 ps at SS is about 19 ps at FF, short of the 23 to 30 ps
+       shortfall, and paths launched by the moved registers lose the same.
+     - No offset is built. Hold repair takes the kit's delay cells, and the
+       port buffers are RVT, which give the port paths more of their own hold.
+     - hold buffers of run 22, 2,177 (run 21: 5,136), of which 1,404 before
+       flop inputs from ports and 202 before output ports
+   * - P6
+     - high
+     - The padding of ends that meet the 5 ps margin was the only protection
+       for sign-off hold after detailed routing, and the ECO stage had never
+       repaired anything.
+     - Hold repair buffers only the ends under the margin. The ECO stage holds
+       routed hold at 2 ps with the delay cells, and reads the constraints
+       again on the routed parasitics, as sign-off does, so that it sees the
+       port paths that sign-off sees.
+     - a trial layout missed sign-off hold by 3.2 ps on four port paths that
+       the ECO stage did not see. In run 22 the ECO stage repaired hold from
+       -2.3 to +2.4 ps by its own extraction, and sign-off hold is +1.3 ps at
+       FF.
+   * - P7
+     - high
+     - ``ICGx1`` driving a 25 fF macro clock pin gives 190 ps of slew at TT
+       against the 60 ps limit, and 145 ps of delay at SS.
+     - Each gate drives a twin of the leaf buffer of the nearest ungated flops,
+       placed at the pin, and takes its clock one level above that leaf buffer.
+     - sign-off clocks and electrical checks of run 22, and SRAM clock pins at
+       279.8 to 310.8 ps at SS (run 21: 284.8 to 312.2 ps)
+   * - P8
+     - high
+     - ``flow/cts.tcl`` finds macro clock pins only on the ``core_clk`` net and
+       would give each gated pin a tree of its own.
+     - The script finds the gates whose outputs reach only macro pins, holds
+       them off the tree, hangs each as in P7, and stops if a macro pin is
+       clocked without its gate. The gates join the spaced clock buffers.
+     - ``Clock: 22 SRAM clock gates held off the tree`` in run 22's layout log,
+       and the clock report times all 22 SRAM pins
+   * - P9
+     - medium
+     - The plan did not say how the tree builder would make the input port
+       registers early, and most sit behind clock gates.
+     - Tried with latencies on the register pins built as skew, and with a
+       buffer chain on the fabric's output gates (plan, section 15.2). Both
+       were dropped.
+     - the trials of plan section 15.2
+   * - P10
+     - medium
+     - Input port registers, the ready outputs and the synchronizers must keep
+       their polarity, and the port register check reads only the RTL.
+     - The polarity rule stays for every register.
+     - register record of run 22
+   * - P11
+     - medium
+     - The ring banks are enabled in 98% of virus cycles, so the plan's 2.4 mW
+       virus saving is about 0.1 mW, and the payload gates save nothing on
+       either workload.
+     - Plan section 15.4 corrected. All 22 pins stay gated for the idle block,
+       and the saving is read from the sustained power run.
+     - run 22, with SRAM power 61.58 mW on the sustained workload (run 21:
+       74.72 mW) and 74.66 mW on the virus (run 21: 74.76 mW)
+   * - P12
+     - low
+     - Gated and ungated macros must agree through the fill after reset, shift
+       and random traffic.
+     - Confirmed by a lockstep run of the models (20,132 reads and no mismatch,
+       while a one-cycle-late enable gave 10,586). Each gate takes exactly the
+       enable that its macro samples.
+     - the locked bench, all 16 items, in run 22. A gate enable stuck at 0
+       fails all 12 runs.
+   * - P13
+     - low
+     - The plan and the shift constraints said that every clock gate is open in
+       shift.
+     - Plan sections 5 and 11 and the shift constraints' comment state that the
+       SRAM gates are held off.
+     - text
+   * - P14
+     - low
+     - The scan flush and the four-state run do not depend on polarity, but the
+       meaning of a loaded bit would.
+     - No change, since the polarity rule stays.
+     - scan shift of 16 chains and the four-state run of run 22
+   * - P15
+     - low
+     - The inverter target had no baseline, and the cell power fallback would
+       spend setup margin on paths that already lead.
+     - The baseline is counted by ``scripts/polarity_inverters.py``, 7,883 at
+       synthesis and 7,884 in run 21's final netlist. The fallback was tried at
+       a 60 ps margin and changed no cell.
+     - ``make polarity-inverters`` on run 22's final netlist, 7,984 (run 21:
+       7,884)

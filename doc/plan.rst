@@ -889,7 +889,8 @@ modes                  ``func`` and ``shift``, with ``core_clk`` and ``fab_clk``
 corners                SS (0.63 V, 100 C), TT and FF
 derates                5% early and late on cells and nets, 10% on the macros
 Vt                     LVT first (flops, clock tree, most logic), SLVT by
-                       repair only and at most 35% of cells
+                       repair only and at most 35% of cells, RVT for the
+                       port buffers
 routing                signals on M1 to M7, M8 and M9 power only
 power                  virus activity, SRAM estimates of section 10, typical
                        corner
@@ -957,43 +958,65 @@ missed hold by up to 30 ps, and the repair put two to five buffers before
 each (2,068 in all). The port registers sat within 10 ps of the mean, so
 the shortfall is structural, not a stray clock branch.
 
-The fix is a deliberate offset. The tree builder takes a latency on the
-clock pins of the input port registers, 30 ps ahead of the clock at SS,
-and builds it as skew. Sign-off allows port registers 5% of the period from
-the mean (62.5 ps on ``core_clk``, 50 ps on ``fab_clk``), and run 21 used
-18 ps of it. The input setup budgets lose those 30 ps, and run 21 had 289 ps
-of setup slack on the fabric inputs.
+An offset of the input port registers was tried at the clock tree stage of
+run 21's placement and dropped. Asked for 30 ps ahead of the clock, the tree
+builder could not move the registers behind the fabric's input gates, since
+every register of those gated nets had the same request, and it moved 146
+core input registers 10 to 20 ps ahead at FF by building the rest of the
+tree 23 ps later. Core skew rose to 50 ps and the port hold buffers fell
+only from 1,897 to 1,776. Delaying the fabric's output gates instead, by a
+chain of three buffers (74 ps at SS), moved the fabric mean with them, so
+the input registers still sat near the mean, and the later core tree added
+SRAM input buffers (3,593 hold buffers against 3,569). Half of the fabric's
+registers are input registers, so no offset of them stays ahead of the mean
+that the budgets use.
 
-The output ports met hold before repair at the clock tree stage (258 core
-output registers with 0 to 10 ps to spare). Their 1,071 buffers before the
-``dma`` and ``vec`` task outputs came in at the global route stage, where
-the hold repair with the scan enable free found 5 ends under the 5 ps margin
-and added 1,282 buffers, padding ends that met it narrowly, and then padded
-577 more ends with 282. The repair now buffers only the ends that miss the
-margin and pads none. The margin stays at 5 ps, and the ECO stage on the
-routed database, with the parasitics of sign-off, repairs any end that then
-misses. The clock report states the port registers' offsets.
+The hold repair therefore takes the kit's delay cells (``HB1xp67`` to
+``HB4xp67``), which the general rule against weak cells kept out: one gives
+the delay of three or four buffers. It buffers only the ends that miss the
+5 ps margin and pads none of those that meet it. In run 21 the padding, and
+the repair with the scan enable free, put in 1,282 and 282 buffers at the
+global route stage, and the ECO stage added none. The routed hold is held to
+2 ps by the ECO stage, because sign-off's extraction read 0.8 ps less hold
+than the flow's own on run 21. With the setup margin of the repair raised
+from 0 to 40 ps, hold buffers on shared paths cannot take the setup slack
+of the SRAM write data below it.
 
-The SRAM inputs (799 buffers) need 55 ps of hold at the macro. The macro
-clock pins stay at the arrival of the flops around them (section 9), because
-the worst setup paths of run 21 end at the scoreboard macros' write data.
+The port buffers were the smallest and strongest buffer of the libraries,
+an SLVT ``BUFx3``, which brings the least delay to a path that already
+misses hold. They are now ``BUFx4`` in RVT, the cell that the specification
+names as the outside driver, which is slower at FF and leaks less. The
+input setup budgets lose a few picoseconds of the 227 ps that the fabric
+inputs had to spare at placement.
+
+The SRAM inputs need 55 ps of hold at the macro. The macro clock pins stay
+at the arrival of the flops around them (section 9), because the worst
+setup paths of run 21 end at the scoreboard macros' write data.
 
 15.3 Register polarity
 ----------------------
 
-The kit's scan flop has only an inverted output. Synthesis kept every
+The kit's scan flop has only an inverted output. Synthesis keeps every
 register at the RTL's polarity, so a flop that feeds a register, a port or
 a macro, or logic that cannot absorb the inversion, needs an inverter after
-it. Letting synthesis store the complement where that saves the inverter
-removes most of them. The chains shift through QN to SI whatever a register
-stores, so the shift simulation is unchanged. A register that stores the
-complement resets to the complement of its RTL value through the same
-synchronous reset logic, so the four-state run still sees every control
-output known. The equivalence checks pair registers by name and must prove
-each inverted register against its RTL register. Where a check needs a
-register's polarity kept, the register keeps it and the check, the count and
-the reason are recorded. The project's own script counts the inverters
-driven by a flop's QN at synthesis and on the final netlist.
+it. The project's own script counts the inverters driven by a flop's QN:
+7,883 in run 21's synthesis netlist (917 before flop inputs, 5,685 before
+logic, 262 before SRAM pins and 1,610 before output ports) and 7,884 in its
+final netlist.
+
+Three builds were made to let registers store the complement, and none
+removes half of them. Without the polarity rule, the keep policy that pairs
+registers by name with the RTL keeps the polarity anyway, and the netlist
+is the same file as run 21's. The free policy with registers kept stores no
+complement either (7,886 inverters). The free policy without kept registers
+stores the complement in 3,220 flops and still leaves 7,861 inverters,
+because most of those flops also feed logic that then needs the true value.
+Its placed netlist passes equivalence, the scan shift simulation and the
+four-state run, but sign-off's RTL check pairs registers by name and
+compares their next states: 14,613 of 17,405 registers, 8 of 1,619 outputs
+and 647 of 1,734 SRAM inputs differ, and 52 RTL registers find no partner.
+The polarity rule therefore stays, and the target is listed as open with
+these figures.
 
 15.4 SRAM clock gates
 ---------------------
@@ -1011,36 +1034,51 @@ edge at the macro.
 
 On the sustained workload the scoreboard banks 1 to 7 are enabled in 53 to
 58% of cycles, so gating saves about 13.5 mW of their 31 mW. The ring and
-payload banks are enabled in every sustained cycle and save nothing there.
-On the virus the ring banks are accessed in 50% of cycles and save about
-2.4 mW, so the virus power and the IR drop fall a little. The
-specification's estimates per macro are added as before.
+payload banks and scoreboard bank 0 are enabled in every sustained cycle and
+save nothing there, and on the virus every macro is enabled in 98 to 100% of
+cycles, so the virus power and the IR drop stay about as they are. Gating
+every macro still serves the idle block, whose macros are then not clocked.
+The specification's estimates per macro are added as before.
 
-In the layout the gate takes the place of the buffer that hung each macro
-clock pin on the register tree, driven one level higher, so that the macro
-pin keeps about its present arrival.
+The kit's ``ICGx1`` cannot drive a macro clock pin (25 fF) within the 60 ps
+slew limit, so in the layout each gate drives a twin of the leaf buffer of
+the nearest ungated flops, placed at the pin. The gate stays where
+placement put it and takes its clock one level above that leaf buffer, so
+that gate and buffer together come about where the leaf buffer does.
 
-15.5 Expected result
---------------------
+15.5 Result
+-----------
 
-The expected figures against the release targets are listed below.
+The recovery was signed off as run 22. Its figures against run 21 and the
+targets of this release are listed below.
 
 ==============================  =========  ===========  ==============
-figure                          run 21     target       expected
+figure                          run 21     target       run 22
 ==============================  =========  ===========  ==============
-hold buffers                    5,136      2,500        about 2,000
-polarity inverters              counted    half         over half
-placed instances                90,450     81,400       about 80,000
-power, sustained                99.02 mW   89.1 mW      about 84 mW
-cells, sustained                24.30 mW   21.9 mW      about 22.5 mW
+hold buffers                    5,136      2,500        2,177
+polarity inverters, final       7,884      3,942        7,984
+placed instances                90,450     81,400       86,971
+power, sustained                99.02 mW   89.1 mW      85.32 mW
+cells, sustained                24.30 mW   21.9 mW      23.74 mW
+core setup at SS                +107.3 ps  +60 ps       +101.3 ps
+hold at FF                      +7.5 ps    0 ps         +1.3 ps
+VDD drop at virus power         2.245%     2.30%        2.247%
 ==============================  =========  ===========  ==============
 
-The cell power target is the tightest. The inverters and buffers removed
-above carry about 1.5 to 2 mW. If the routed design misses it, the timing
-repair after global routing trades spare setup slack for smaller cells,
-holding at least 60 ps of setup slack at SS on the core clock.
+The hold buffer target is met. The polarity inverters and the placed instances
+stay open for the reasons of section 15.3: the flops, the logic of synthesis
+and the repair buffers make up most of the cells, and no setting of this
+release removes them. The sustained power meets its target through the SRAM
+clock gates, and the cell power does not. The flops (8.6 mW) and the clock
+tree (6.4 mW) draw most of it. Two further attempts were made on the cell
+power. A trial with SLVT port buffers, the SRAM gates at their pins and no
+trim of late leaves drew 23.14 mW, but on the flow of run 22 SLVT port buffers
+made the global route stage add 1,342 cells and leave a gcell edge a track
+over, against 362 and none with RVT. Trading setup slack for smaller and RVT
+cells after global routing, down to 60 ps, changed no cell. The open items
+stand in the sign-off pending list with their figures.
 
-Every change keeps the release margins of section 13: setup at SS of at
+Every change kept the release margins of section 13: setup at SS of at
 least +60 ps on the core clock and +150 ps on the fabric clock, hold at or
 above 0 at every corner in both modes, static IR of at most 2.4% on either
 rail on the virus with VDD not above 2.30%, the clock targets of section 9,
