@@ -40,6 +40,8 @@ for vt in LVT SLVT; do
         libs+=("$nldm/asap7sc7p5t_$group")
     done
 done
+# RVT for the port buffers alone
+libs+=("$nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz")
 for macro in $MACROS; do
     libs+=("$nldm/$macro.lib")
 done
