@@ -333,12 +333,26 @@ while {$index < 4} {
     if {$skew <= 38.0} {
         break
     }
-    set latest [[$block findInst [string range [lindex $times end 1] 0 end-4]] findITerm CLK]
+    set name [string range [lindex $times end 1] 0 end-4]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        puts "Clock: core skew $skew ps, latest flop $name not found"
+        break
+    }
+    set latest [$inst findITerm CLK]
     set leaf_driver [driver_of [$latest getNet]]
+    if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+        break
+    }
     set feeder [driver_of [[$leaf_driver findITerm A] getNet]]
+    if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} {
+        break
+    }
     set fed [[$feeder findITerm Y] getNet]
-    if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]
-        || [llength [lmap iterm [$fed getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] != 1} {
+    if {[llength [lmap iterm [$fed getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] != 1} {
         break
     }
     set upstream [[$feeder findITerm A] getNet]
