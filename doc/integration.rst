@@ -293,11 +293,12 @@ therefore estimates.
 
 The SRAM power that sign-off counts is the sum of two parts: the power of
 each macro's Liberty view at the simulated activity, which is mostly the
-internal power of its clock pins in every cycle, and the specification's
-estimate for the macro accessed in every cycle, which sign-off adds on top.
-The estimates already cover the access power, so the SRAM power and the IR
-drop are pessimistic by the Liberty part. The split of the release run is
-given in section 10 and in ``power/macro_power.rst`` of the hand-off.
+internal power of its clock pins in the cycles in which each port is enabled,
+and the specification's estimate for the macro accessed in every cycle, which
+sign-off adds on top. The estimates already cover the access power, so the
+SRAM power and the IR drop are pessimistic by the Liberty part. The split of
+the release run is given in section 10 and in ``power/macro_power.rst`` of
+the hand-off.
 
 The kit has one set of extraction rules, so the three SPEF files are the
 same and the corners differ in their cell libraries only. The Liberty views
@@ -306,34 +307,35 @@ are timed on the layout tool's own extraction, not on the sign-off SPEF.
 10 Figures
 ==========
 
-The figures below come from the release 1.1 sign-off, run 21 (commit
-4c072cb), whose database equals run 20's.
+The figures below come from the release 1.2 sign-off, run 22 (commit
+97a3bb5).
 
 ==========================================  ===========================  ====
 figure                                      value                        run
 ==========================================  ===========================  ====
-sign-off verdict                            ``SIGNOFF PASS``             21
-worst setup slack, func, SS / TT / FF       +107.3 / +278.4 / +300.6 ps  20
-worst hold slack, func, SS / TT / FF        +28.2 / +15.0 / +7.5 ps      20
-worst setup slack, shift, SS / TT / FF      +952.9 / +968.3 / +975.5 ps  20
-worst hold slack, shift, SS / TT / FF       +28.2 / +15.0 / +7.5 ps      20
-fab_clk setup slack, func, SS               +238.9 ps                    20
-mean core_clk insertion, SS / TT / FF       290.8 / 220.6 / 181.8 ps     20
-mean fab_clk insertion, SS / TT / FF        178.1 / 131.1 / 105.9 ps     20
-port register skew to the mean, SS          18.4 ps, worst of both       20
-power-virus power, TT                       102.96 mW, 74.76 of it SRAM  21
-SRAM power, Liberty part and estimate       49.76 + 25.00 mW             21
-VDD drop, at virus power                    15.7 mV (2.245%)             21
-VDD drop, at 1.25 times                     19.6 mV (2.81%)              21
-VDD left to the package and chip grid       1.3 mV (0.19%)               21
-VSS drop, at virus power                    14.5 mV (2.07%)              21
-VSS drop, at 1.25 times                     18.1 mV (2.59%)              21
-VSS left to the package and chip grid       2.9 mV (0.41%)               21
-current a rail at 1.25 times virus power    184 mA, 37 mA a bump         21
+sign-off verdict                            ``SIGNOFF PASS``             22
+worst setup slack, func, SS / TT / FF       +101.3 / +298.4 / +315.6 ps  22
+worst hold slack, func, SS / TT / FF        +13.2 / +6.3 / +1.3 ps       22
+worst setup slack, shift, SS / TT / FF      +938.9 / +959.3 / +968.9 ps  22
+worst hold slack, shift, SS / TT / FF       +13.2 / +6.3 / +1.4 ps       22
+fab_clk setup slack, func, SS               +266.7 ps                    22
+mean core_clk insertion, SS / TT / FF       296.8 / 224.8 / 185.1 ps     22
+mean fab_clk insertion, SS / TT / FF        181.2 / 133.4 / 107.6 ps     22
+port register skew to the mean, SS          19.0 ps, worst of both       22
+power-virus power, TT                       102.29 mW, 74.66 of it SRAM  22
+SRAM power, Liberty part and estimate       49.66 + 25.00 mW             22
+sustained power, TT                         85.32 mW, 61.58 of it SRAM   22
+VDD drop, at virus power                    15.7 mV (2.247%)             22
+VDD drop, at 1.25 times                     19.7 mV (2.81%)              22
+VDD left to the package and chip grid       1.3 mV (0.19%)               22
+VSS drop, at virus power                    14.3 mV (2.036%)             22
+VSS drop, at 1.25 times                     17.8 mV (2.55%)              22
+VSS left to the package and chip grid       3.2 mV (0.45%)               22
+current a rail at 1.25 times virus power    183 mA, 37 mA a bump         22
 ==========================================  ===========================  ====
 
 The block takes most of the IR budget, so the package and chip grid above its
-bumps can drop only 1.3 mV on VDD and 2.9 mV on VSS at 184 mA. Either the
+bumps can drop only 1.3 mV on VDD and 3.2 mV on VSS at 183 mA. Either the
 chip's feed over the block must be close to ideal, or the block's share must
 be agreed anew; a VDD bump in the north-west of the block would lower its
 own drop most (run 19).
@@ -341,7 +343,7 @@ own drop most (run 19).
 11 Open items
 =============
 
-The items below stay open at release 1.1. They are kept, with their figures,
+The items below stay open at release 1.2. They are kept, with their figures,
 beside the sign-off configuration.
 
 ======================  ======================================================
@@ -352,14 +354,18 @@ virus lanes             Both wake lanes cannot be busy in every cycle at one
                         has two in 50.0% of its cycles, against a bound of
                         50.2%, and holds 21 of the 24 window entries valid,
                         the most that one grant a cycle leaves.
-oldest first            The bench judges every grant with no allowance, but
-                        where the ports cannot tell whether an older task was
-                        ready, the order is free and is not judged (0 to 281
-                        older tasks a run).
 gate enable mutant      One control mutant, of a clock-gate enable in
                         scoreboard bank 7, survives. A proof on the whole RTL
                         (``make proof``) shows that the state in which it
                         differs never follows a reset.
+SRAM gate mutants       Mutants of the SRAM clock gates that only clock an
+                        idle macro pass the bench. They change power, not
+                        function.
+polarity inverters      7,984 inverters restore a flop's output polarity,
+                        against a target of half of run 21's 7,884.
+placed instances        86,971, against a target of 81,400.
+sustained cell power    23.74 mW, against a target of 21.9 mW. The whole
+                        sustained power, 85.32 mW, meets its target.
 VDD drop                Above the 2.2% aim, below the 2.4% limit, in the
                         north-west scoreboard rows (section 7).
 ======================  ======================================================

@@ -923,20 +923,20 @@ The costs below are those of run 21, read from its final database and from
 its sign-off power run of the sustained workload (the power run's own
 instance report, grouped by instance name).
 
-=================================  ============  ==========================
-cost                               run 21        read from
-=================================  ============  ==========================
-placed instances                   90,450        design figures, final
-hold buffers                       5,136         hold buffer count by class
-hold buffers, D from a port        2,068         hold buffer count by class
-hold buffers, output port          1,091         hold buffer count by class
-hold buffers, SRAM input           799           hold buffer count by class
-inverters in the synthesis netlist 12,853        synthesis cell report
-SRAM Liberty power, virus          49.76 mW      SRAM power split
-SRAM clock-pin power, virus        47.37 mW      SRAM power split
-power, sustained                   99.02 mW      sustained power run
-cells, sustained                   24.30 mW      power margin script
-=================================  ============  ==========================
+==================================  ============  ==========================
+cost                                run 21        read from
+==================================  ============  ==========================
+placed instances                    90,450        design figures, final
+hold buffers                        5,136         hold buffer count by class
+hold buffers, D from a port         2,068         hold buffer count by class
+hold buffers, output port           1,091         hold buffer count by class
+hold buffers, SRAM input            799           hold buffer count by class
+inverters in the synthesis netlist  12,853        synthesis cell report
+SRAM Liberty power, virus           49.76 mW      SRAM power split
+SRAM clock-pin power, virus         47.37 mW      SRAM power split
+power, sustained                    99.02 mW      sustained power run
+cells, sustained                    24.30 mW      power margin script
+==================================  ============  ==========================
 
 Of the sustained cell power, the flops take 8.60 mW, the clock buffers 6.03,
 logic 2.91, inverters named by synthesis 1.77, inverters and buffers of

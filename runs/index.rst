@@ -40,6 +40,10 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 19c   M7 over the whole core       stopped     n/a        n/a        1         n/a      19,857     90,193
 20    release, whole sign-off      +107.3      0          +7.5       0         0        19,896     90,450
 21    release 1.1, paired virus    +107.3      0          +7.5       0         0        19,896     90,450
+22a   SRAM gates, delay cells      +102.5      0          +2.3       0         0        19,587     86,758
+22b   late leaves taken out        stopped     n/a        n/a        1         n/a      n/a        86,446
+22c   gated trees, RVT port bufs   +86.9       0          +2.4       0         0        19,665     86,971
+22    release 1.2, whole sign-off  +101.3      0          +1.3       0         0        19,665     86,971
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -58,3 +62,9 @@ grid and IR), run 16 (sign-off), runs 17 and 18 (scan order and ring select),
 run 19 (IR hot spots), run 20 (release sign-off) and run 21 (release 1.1
 sign-off, with the paired virus, the release bars and further DRC windows).
 Run 21 rebuilt run 20's database, so its flow figures are run 20's.
+Runs 22a to 22c are the trials of release 1.2 on the gated RTL, with run 21's
+synthesis settings. 22a passed sign-off setup (+117.4 ps) but missed sign-off
+hold by 3.2 ps on four port paths that its ECO stage did not see, 22b stopped
+at the global route, and 22c is the flow of run 22, which rebuilt it in a
+clean clone and gives sign-off's slack. Record: run 22 (release 1.2 sign-off,
+with the recovery of area and power).
