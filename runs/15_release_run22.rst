@@ -124,12 +124,18 @@ combinational       9.33        8.74        11.87       11.17
 leakage, all        1.82        1.81        1.82        1.81
 ==================  ==========  ==========  ==========  ==========
 
-The sustained SRAM power fell by 13.1 mW, all of it the Liberty part of the
-scoreboard banks (35.49 to 22.43 mW), whose gates close in the 42 to 47% of
-sustained cycles in which banks 1 to 7 are idle. The ring, payload and bank 0
+The sustained SRAM power fell by 13.1 mW, all of it in the Liberty part of
+the scoreboard banks (35.56 to 22.43 mW, ``make macro-power`` on each
+sustained run), whose gates close in the 42 to 47% of sustained cycles in
+which banks 1 to 7 are idle. The ring, payload and bank 0
 macros are enabled in every sustained cycle, and every macro in 98 to 100%
 of virus cycles, so their part did not move. The virus draws 16.4% more cell
 power than the sustained workload (run 21: 16.1%).
+
+The IR maps ``doc/ir_before.png`` and ``doc/ir_after.png`` were drawn on run
+22 (``make ir-before`` and ``make ir-maps``). Under the grid as planned the
+same netlist drops 3.80% on VDD and 3.13% on VSS (run 21: 3.82% and 3.14%),
+and under the final grid 2.247% and 2.036%, with no instance over 2.4%.
 
 3 Targets of the release
 ========================
@@ -239,16 +245,15 @@ reach them.
   because the RVT ``BUFx4`` port buffers are one site wider than run 21's
   ``BUFx3``. ``make signoff`` does not run that check. A trial with RVT
   ``BUFx3`` placed the region at 59.7% but left two gcell edges a track over
-  and a core skew of 46.1 ps, so the miss is listed (``east_region_fill``).
+  and a core skew of 46.1 ps, and one with the link regions' density cap at
+  46% placed it at 58.1% and left one edge over, so the miss is listed
+  (``east_region_fill``).
 * CI's equivalence of the placed netlist did not know the RVT buffer until
-  commit 20f9304, after 97a3bb5; sign-off's own equiv and rtl checks, which
+  commit 20f9304, after 97a3bb5. Sign-off's own equiv and rtl checks, which
   read every library, passed in run 22.
 * Hold at FF is met by 1.3 ps, on a path from the ring's skid register into
   a ring bank's write data, and by 1.4 ps on a port path in shift. The ECO
   stage holds routed hold at 2 ps by its own extraction.
-* The IR maps ``doc/ir_before.png`` and ``doc/ir_after.png`` are run 21's.
-  The drop of run 22 is within 0.002% of run 21's on VDD, so they were not
-  drawn again.
 * Sign-off's notes say what it left out, as listed in run 21's record: the
   equivalence only at ``scan_en`` 0, the DRC deck on 65 windows a run, the
   macros as black boxes, estimates for SRAM paths and power, and no glitch
