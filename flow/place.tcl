@@ -143,6 +143,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [plan_area [$inst getMaster]]}]
     }
 }
+# The port buffers and repair add about 12 points to the link regions after
+# global placement, so their cap sits lower than the window's.
 set capped [list \
     $plan(core_lx)   $plan(west_ux)   $plan(link_fill) \
     $plan(east_lx)   $plan(core_ux)   $plan(link_fill) \
@@ -186,6 +188,35 @@ foreach {ly uy} [list $plan(core_ly) $ring_ly $ring_uy $plan(core_uy)] {
 }
 puts [format "Place: density cap %.0f%% in the channels north and south of the ring banks" \
     [expr {100.0 * $plan(channel_fill)}]]
+
+# Logic between the backs of two scoreboard banks reaches the pins only over
+# the banks, where M6 is the one horizontal layer left, and the global route
+# ran a track over at the banks' edges. A lighter density between the backs
+# moves that logic to the rows around the banks.
+set banks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { set inst } else continue
+}]
+foreach west $banks {
+    if {[$west getOrient] ne "R0"} {
+        continue
+    }
+    set west_box [$west getBBox]
+    foreach east $banks {
+        set east_box [$east getBBox]
+        if {[$east getOrient] eq "R0" || [$east_box yMin] != [$west_box yMin] || [$east_box xMin] <= [$west_box xMax]} {
+            continue
+        }
+        if {[$east_box xMin] - [$west_box xMax] > round(2 * $plan(channel) * $units)} {
+            continue
+        }
+        set blockage [odb::dbBlockage_create $block \
+            [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+        $blockage setMaxDensity [expr {100.0 * $plan(back_fill)}]
+        lappend caps $blockage
+        puts [format "Place: density cap %.0f%% between the backs of %s and %s" \
+            [expr {100.0 * $plan(back_fill)}] [$west getName] [$east getName]]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Global placement

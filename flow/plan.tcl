@@ -21,9 +21,10 @@ array set plan {
     clock_padding   4
     scan_stripe     5.0
     scan_balance    1.10
-    link_fill       0.48
-    window_fill     0.54
+    link_fill       0.46
+    window_fill     0.55
     channel_fill    0.50
+    back_fill       0.50
     region_low      0.50
     region_high     0.60
     corridor_low    0.0
