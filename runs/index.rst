@@ -44,6 +44,9 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 22b   late leaves taken out        stopped     n/a        n/a        1         n/a      n/a        86,446
 22c   gated trees, RVT port bufs   +86.9       0          +2.4       0         0        19,665     86,971
 22    release 1.2, whole sign-off  +101.3      0          +1.3       0         0        19,665     86,971
+23c   link caps 46%, window 55%    stopped     n/a        n/a        4         n/a      n/a        n/a
+23f   tree skew bound 24 ps        stopped     n/a        n/a        3         n/a      n/a        86,714
+23    bank gap caps, sign-off      +123.7      0          +0.9       0         0        not read   86,541
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -68,3 +71,7 @@ hold by 3.2 ps on four port paths that its ECO stage did not see, 22b stopped
 at the global route, and 22c is the flow of run 22, which rebuilt it in a
 clean clone and gives sign-off's slack. Record: run 22 (release 1.2 sign-off,
 with the recovery of area and power).
+
+Runs 23c and 23f are trials of the new link and window caps, and run 23 is
+the whole sign-off of commit 4ceaf0a, whose clock report misses the core
+skew target. Record: run 23 (link caps and bank gaps).
