@@ -553,7 +553,16 @@ entry buffer to the west tap, and through a repeater at the middle of the
 die to the east tap. The west half holds the scoreboard's deeper gating, so
 its arm is the shorter. Delay buffers on the earlier arm then bring the mean
 latencies of the halves within half a buffer (8 ps), and the tree builder
-builds the rest below the taps. The 22
+builds the rest below the taps. It balances each gated tree on its own, and
+the tree above against the gates' clock pins, so the flops behind a shallow
+gated tree (a scoreboard queue entry) come in up to 20 ps ahead of the rest.
+Once the tree stands, a branch whose flops all come more than 34 ps before
+the latest flop gets one delay buffer at its input, a twin of its first
+buffer or a ``BUFx4`` ahead of a clock gate. The buffer goes on the branch
+nearest the tap whose latest flop stays inside the 34 ps window with 16 ps to
+spare, and a branch that still ends after the latest flop loses it again, so
+the insertion delay does not grow. The 6 ps left to the target cover the
+repair and legalization that follow. The 22
 macro clock pins are hung on the register tree after the tree is built, not
 on a separate macro tree, so that the banks are clocked with the flops that
 read them. Each pin's clock gate takes its clock one level above the leaf

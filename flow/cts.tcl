@@ -366,6 +366,158 @@ while {$index < 4} {
 }
 
 # ------------------------------------------------------------------------------
+# Early branches
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each gated tree on its own and the tree above
+# against the gates' clock pins, so a gate whose tree is shallow (a scoreboard
+# queue entry: one gate, two levels, some twenty flops) brings all its flops
+# in up to 20 ps ahead of the rest. Such a branch gets one delay buffer at its
+# input, a twin of the branch's first buffer or a small buffer ahead of a
+# gate: the branch nearest the tap whose flops all come before the window and
+# whose latest flop stays inside it with a buffer's delay to spare. A branch
+# that still ends after the window with its buffer loses it again. The
+# window is 34 ps, 6 ps inside the plan's 40, for the moves of the repair and
+# legalization that follow. Its upper edge is the latest flop as the tree
+# stands, so no flop comes later than before.
+proc tree_pin {inst names} {
+    foreach name $names {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc flop_of {pin} {
+    set name [string range $pin 0 end-4]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# Earliest and latest flop behind each tree cell below the taps, by cell name.
+proc branch_spans {times tap_names} {
+    set spans {}
+    foreach entry $times {
+        lassign $entry time pin
+        set inst [flop_of $pin]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 32 && [lsearch -exact $tap_names [$net getName]] < 0} {incr depth} {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                break
+            }
+            set name [$driver getName]
+            if {[dict exists $spans $name]} {
+                lassign [dict get $spans $name] first last
+                dict set spans $name [list [expr {min($first, $time)}] [expr {max($last, $time)}]]
+            } else {
+                dict set spans $name [list $time $time]
+            }
+            set input [tree_pin $driver {A CLK}]
+            if {$input eq "" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    return $spans
+}
+
+# Input pins of the branches below a net that take a delay buffer.
+proc early_branches {net spans low high delay} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![dict exists $spans [$inst getName]]} {
+            continue
+        }
+        lassign [dict get $spans [$inst getName]] first last
+        if {$first >= $low} {
+            continue
+        }
+        if {$last + $delay <= $high && [lsearch -exact $::trim_refused [$inst getName]] < 0} {
+            lappend found $iterm
+            continue
+        }
+        set output [tree_pin $inst {Y GCLK}]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+            lappend found {*}[early_branches [$output getNet] $spans $low $high $delay]
+        }
+    }
+    return $found
+}
+
+set trim_window 34.0
+set trim_delay  16.0
+set tap_names [lmap net $taps { $net getName }]
+set times [core_latencies]
+set high [lindex $times end 0]
+set trimmed 0
+set trim_refused {}
+for {set round 0} {$round < 3} {incr round} {
+    set skew [expr {[lindex $times end 0] - [lindex $times 0 0]}]
+    if {$skew <= $trim_window} {
+        break
+    }
+    set low [expr {$high - $trim_window}]
+    set spans [branch_spans $times $tap_names]
+    set pins {}
+    foreach tap $taps {
+        lappend pins {*}[early_branches $tap $spans $low $high $trim_delay]
+    }
+    if {![llength $pins]} {
+        break
+    }
+    set added {}
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        set master [expr {[is_clock_gate $inst] ? "BUFx4_ASAP7_75t_L" : [[$inst getMaster] getName]}]
+        lassign [$inst getLocation] x y
+        set net [trunk_buffer $master core_clk_trim_$trimmed [plan_microns $x] [plan_microns $y] [$iterm getNet] [list $iterm]]
+        lappend added [list [$inst getName] $net $iterm]
+        incr trimmed
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set times [core_latencies]
+
+    # A delay buffer whose branch now ends after the window is taken out.
+    set spans [branch_spans $times $tap_names]
+    set removed 0
+    foreach entry $added {
+        lassign $entry name net iterm
+        if {[lindex [dict get $spans $name] 1] <= $high + 0.5} {
+            continue
+        }
+        set buffer [driver_of $net]
+        set upstream [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lappend trim_refused $name
+        incr removed
+    }
+    if {$removed} {
+        estimate_parasitics -placement
+        set times [core_latencies]
+    }
+    puts [format "Clock: %d early branches delayed, %d of them taken back, core latency %.1f to %.1f ps, skew %.1f ps" \
+        [llength $pins] $removed [lindex $times 0 0] [lindex $times end 0] [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
+}
+
+# ------------------------------------------------------------------------------
 # Clock buffer spacing
 # ------------------------------------------------------------------------------
 
