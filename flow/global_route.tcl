@@ -17,8 +17,15 @@ source flow/setup.tcl
 # the edges of the banks and the rows south of them. With a quarter on M2 to
 # M4, two to four gcell edges at the scoreboard banks' pin edges, where no
 # cell pins need access, stayed one track over.
+#
+# M6 keeps no reserve. A gcell holds eight M6 tracks, or three where a power
+# strap crosses it, and a reserve of 5% or 10% takes one track of either. Over
+# a macro that left the strap rows two tracks, and the route ended one track
+# over at such rows at the pin edges of scoreboard bank 2 and ring bank 1,
+# on nets that cross the banks; the detailed router has all three tracks.
 set_global_routing_layer_adjustment M2-M4 $::env(ROUTE_ADJUSTMENT_LOW)
 set_global_routing_layer_adjustment M5-M7 $::env(ROUTE_ADJUSTMENT_HIGH)
+set_global_routing_layer_adjustment M6 0.0
 
 set congestion $build/5_1_congestion.rpt
 file delete $congestion
