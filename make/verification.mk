@@ -184,6 +184,7 @@ hold-buffers: $(DB)
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
 
 build/signoff/drc_seed%/report.json: $(BUILD)/6_final.gds
+	@mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out build/signoff/drc_seed$* -j $(SIGNOFF_JOBS) \
 	    > build/signoff/drc_seed$*.log 2>&1 || { tail -5 build/signoff/drc_seed$*.log; exit 1; }
 
