@@ -1066,28 +1066,31 @@ that gate and buffer together come about where the leaf buffer does.
 15.5 Result
 -----------
 
-The recovery was signed off as run 22. Its figures against run 21 and the
-targets of this release are listed below.
+The recovery was signed off as run 22, and again as run 24 with the
+regions inside the plan's band and the delayed clock branches of section 9.
+Their figures against run 21 and the targets of this release are listed
+below.
 
-==============================  =========  ===========  ==============
-figure                          run 21     target       run 22
-==============================  =========  ===========  ==============
-hold buffers                    5,136      2,500        2,177
-polarity inverters, final       7,884      3,942        7,984
-placed instances                90,450     81,400       86,971
-power, sustained                99.02 mW   89.1 mW      85.32 mW
-cells, sustained                24.30 mW   21.9 mW      23.74 mW
-core setup at SS                +107.3 ps  +60 ps       +101.3 ps
-hold at FF                      +7.5 ps    0 ps         +1.3 ps
-VDD drop at virus power         2.245%     2.30%        2.247%
-==============================  =========  ===========  ==============
+==============================  =========  ===========  ==============  ==============
+figure                          run 21     target       run 22          run 24
+==============================  =========  ===========  ==============  ==============
+hold buffers                    5,136      2,500        2,177           1,433
+polarity inverters, final       7,884      3,942        7,984           8,050
+placed instances                90,450     81,400       86,971          86,392
+power, sustained                99.02 mW   89.1 mW      85.32 mW        85.29 mW
+cells, sustained                24.30 mW   21.9 mW      23.74 mW        23.71 mW
+core setup at SS                +107.3 ps  +60 ps       +101.3 ps       +127.0 ps
+hold at FF                      +7.5 ps    0 ps         +1.3 ps         +1.1 ps
+VDD drop at virus power         2.245%     2.30%        2.247%          2.261%
+core skew at SS                 39.5 ps    40 ps        36.6 ps         35.0 ps
+==============================  =========  ===========  ==============  ==============
 
 The hold buffer target is met. The polarity inverters and the placed instances
 stay open for the reasons of section 15.3: the flops, the logic of synthesis
 and the repair buffers make up most of the cells, and no setting of this
 release removes them. The sustained power meets its target through the SRAM
 clock gates, and the cell power does not. The flops (8.6 mW) and the clock
-tree (6.4 mW) draw most of it. Two further attempts were made on the cell
+tree (6.4 to 6.6 mW) draw most of it. Two further attempts were made on the cell
 power. A trial with SLVT port buffers, the SRAM gates at their pins and no
 trim of late leaves drew 23.14 mW, but on the flow of run 22 SLVT port buffers
 made the global route stage add 1,342 cells and leave a gcell edge a track

@@ -47,6 +47,11 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 23c   link caps 46%, window 55%    stopped     n/a        n/a        4         n/a      n/a        n/a
 23f   tree skew bound 24 ps        stopped     n/a        n/a        3         n/a      n/a        86,714
 23    bank gap caps, sign-off      +123.7      0          +0.9       0         0        not read   86,541
+24a   delayed clock branches       stopped     n/a        n/a        1         n/a      n/a        86,365
+24d   24a, gap caps 35%, no M6     stopped     n/a        n/a        1         n/a      n/a        87,334
+      reserve
+24e   24a, no M6 reserve           +104.9      0          +3.3       0         0        not read   86,392
+24    release 1.2, sign-off        +127.0      0          +1.1       0         0        13,971     86,392
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -75,3 +80,9 @@ with the recovery of area and power).
 Runs 23c and 23f are trials of the new link and window caps, and run 23 is
 the whole sign-off of commit 4ceaf0a, whose clock report misses the core
 skew target. Record: run 23 (link caps and bank gaps).
+
+Runs 24a, 24d and 24e are trials of the delayed clock branches on run 23's
+synthesis and placement (24d placed again), with the instances at the
+global route for the stopped ones, and run 24 is the whole sign-off of
+commit 7491da3, which replaces run 22 as release 1.2. Record: run 24 (early
+clock branches).

@@ -20,16 +20,16 @@ fayalite_cp,bench_virus_start_ns,1319.3
 fayalite_cp,bench_virus_tasks_per_cycle,1
 fayalite_cp,bench_virus_two_completion_cycles_pct,50
 fayalite_cp,bench_virus_waiting_lookup_banks_per_cycle,2
-fayalite_cp,cell_area_um2,13978.9
+fayalite_cp,cell_area_um2,13971.1
 fayalite_cp,core_area_um2,29260.3
 fayalite_cp,die_area_um2,30851.3
 fayalite_cp,excepted_endpoints,8
 fayalite_cp,exceptions,6
-fayalite_cp,hold_slack_ns,0.001333
+fayalite_cp,hold_slack_ns,0.001081
 fayalite_cp,max_delays_ns,2.25
 fayalite_cp,period_ns,1.25
-fayalite_cp,power_mw,102.291
-fayalite_cp,setup_slack_ns,0.101278
+fayalite_cp,power_mw,102.215
+fayalite_cp,setup_slack_ns,0.127021
 fayalite_cp,synth_cells,72692
 fayalite_cp,timed_endpoints,74138
-fayalite_cp,wire_length_um,951156
+fayalite_cp,wire_length_um,960789
