@@ -101,7 +101,8 @@ signoff/fayalite_cp.toml --release`` gave:
 ``make handoff`` collected the views of the database (84 files, the
 signed-off DEF equal to the handed-off one). CI (``bash .ci/run``) from a
 clean clone of 7491da3 with an empty ``HOME`` passed all 6 steps in 25
-minutes, beside this run; its floorplan check read west 58.9%, scoreboard
+minutes, beside this run, and from a clean clone of ab52239 (this record
+and the README) in 22 minutes; the floorplan check read west 58.9%, scoreboard
 55.0%, corridor 40.1%, window 59.9% and east 58.9%.
 
 4 Before and after
