@@ -1104,3 +1104,156 @@ above 0 at every corner in both modes, static IR of at most 2.4% on either
 rail on the virus with VDD not above 2.30%, the clock targets of section 9,
 SLVT at most 35%, no global route overflow, clean DRC and LVS, and coverage
 of 100% of lines and branches.
+
+16 Configuration reserved-bit ECO
+=================================
+
+Release 1.3 refuses a configuration packet whose reserved bits are not 0
+(interface specification, section 6). The change is made as a functional ECO
+on the routed and signed-off database of release 1.2 (run 24), so that every
+placed cell, wire, clock buffer and scan connection of that release stays
+where it is. The RTL, the testbench, the constraints and the layout scripts of
+release 1.2 are frozen, and make rebuilds its database from them.
+
+16.1 Change
+-----------
+
+The RTL patch adds one term to the packet check of the host port
+(``host_port.sv``). A packet is legal only if bits 121:32 of the head word
+are 0 and, for a ring bounds packet, bits 15:9 and 31:25 are 0 as well.
+
+.. code-block:: systemverilog
+
+   assign reserved_clear = ~|head_data[121:32]
+                         & ((opcode != OPCODE_BOUNDS) | ~|{head_data[31:25], head_data[15:9]});
+
+The term enters ``packet_legal`` by an AND, so a refused packet takes the
+path of every other illegal packet. It passes the barrier, it is answered
+with a configuration error that carries the opcode and bits 31:0, and it
+loads no bound and no limit. The head word is held at the head of the skid
+FIFO through the settle state, so the term reads a stable word at the edge
+at which the packet is applied, as the rest of the check does. No register,
+state or cycle is added.
+
+The patches stand in ``eco/config_reserved/``: the RTL patch, and one patch
+of the reference model and the bench that refuses such packets in the model
+and adds the new cases to the ``+test=config`` run. make applies them to a
+copy of ``rtl/`` and ``tb/`` under the build folder.
+
+16.2 Registers
+--------------
+
+The registers whose next state the patch changes are those that read
+``packet_legal``. They are listed below. ``response_data[63:62]`` are 0 for
+both codes, and the state, settle count and response valid registers do not
+read the check, so their next state is unchanged.
+
+===============================  =====  ======================================
+register                         bits   reads the check through
+===============================  =====  ======================================
+``config_apply``                 1      its data input
+``ring_lo``, ``ring_hi``         18     the load enable of a bounds packet
+``credit_limit``                 32     the load enable of a credits packet
+``response_data[61:60]``         2      the response code, 1 or 2
+===============================  =====  ======================================
+
+No register is added or removed, so the clock tree, the scan chains and their
+order stay as they are. The 53 registers keep their scan connections, and
+only their functional data input changes.
+
+16.3 Patch size
+---------------
+
+The patched copy is synthesized with the frozen synthesis script. Its netlist
+has 72,899 cells against release 1.2's 72,704, but synthesis is global, so
+most of the difference is a new arrangement of unchanged logic, and its gate
+names differ. ``scripts/eco_cones.py`` compares the two netlists by the
+function of each net over 1,024 random patterns of the register outputs,
+with the support of the net (the register and port outputs that it reads)
+as a second key. A net of the 53 registers' new fan-in cones that release
+1.2's layout already carries is taken from there, and only the rest is
+built. The figures below were derived from the synthesized netlists of the
+patched copy and of release 1.2, before any ECO layout run.
+
+=================================================  =====
+figure                                             cells
+=================================================  =====
+new gates                                          102
+of which AND2 to AND5, OR4, OR5 and NOR2           42
+of which AO21, AO221, AO32, AO332, OA21, OA211,    60
+OA33 and inverters
+nets of release 1.2 read by the new gates          205
+gates of release 1.2 left without a load           58
+=================================================  =====
+
+The new gates read the head word's multiplexer outputs (the nets that also
+carry the word to the ring), the opcode and state decode of the host port,
+and the synchronized core reset. Release 1.2's layout buffers the reset as a
+tree, so each new gate reads the copy whose buffer lies nearest to it.
+
+16.4 Layout
+-----------
+
+The ECO is a script on the routed database (``flow/eco_functional.tcl``).
+It adds the new gates and nets, connects the 53 registers' data inputs to
+their new cones, and sweeps the gates, repair buffers and hold buffers that
+are left without a load. Every start cell is locked. Each new gate is placed
+at the centre of the pins that it connects and legalized into free sites near
+there, after the fill cells in a window around it are taken out. The
+registers lie between x = 128 and 168 um and y = 92 and 115 um, in the host
+port's region in the north-east of the core, and the multiplexers that the
+new gates read lie beside them. The core holds 86,147 fill and decap cells
+(7,257 um2), so free sites are close to every new gate.
+
+The nets whose pins change lose their wires, and the global route and the
+detailed router route them again incrementally. M8, M9 and the vias between
+them carry the supply grid alone, and no signal is routed there. The repair
+of the new nets takes only new cells. The run then places fill again in the
+freed sites, extracts and writes the final database.
+
+The bounds below, for the ECO's sign-off configuration, were derived from the
+figures of section 16.3 before the first ECO run.
+
+===================  =====  ====================================================
+figure               bound  derivation
+===================  =====  ====================================================
+``cells_added``      160    102 gates, up to 40 repair buffers on nets with
+                            new loads, up to 18 hold buffers
+``cells_removed``    100    58 gates and the repair and hold buffers behind them
+``cells_moved``      0      every start cell is locked
+``nets_rerouted``    1,050  about 515 nets whose pins change (up to 160 new,
+                            205 read, 150 that lose a load), and as many
+                            neighbours that the router may move
+===================  =====  ====================================================
+
+16.5 Checks kept
+----------------
+
+Equivalence compares the final netlist with the synthesized netlist of the
+patched copy, and the RTL check compares it with the patched RTL. Scan is
+added after synthesis in both releases, and the chains are compared in
+functional mode, as before. The ECO's sign-off configuration keeps the
+release 1.2 database's ports, pin shapes, pin order, outline, placement and
+clock tree, and M8, V8 and M9, under its frozen table. A swept cell counts as
+a removed start cell there, so each is listed with its reason. The scan
+shift simulation of all 16 chains and the four-state run are repeated on the
+ECO netlist.
+
+The new paths run from the head word's registers through the multiplexer and
+a reduction of four levels to the 53 registers, about 250 ps at SS against
+the 257 ps of setup slack that those registers had in run 24 and the 1,250 ps
+period. Their hold is at least that of the head word's multiplexer paths, so
+the ECO adds no hold repair on them. The nets read by the new gates take one
+load more, which slows the paths to the ring's write data (hold improves,
+setup moves by a few ps). The new cells draw well under 0.1 mW, so the IR
+drop does not move measurably.
+
+16.6 Metal-only change and spare cells
+--------------------------------------
+
+The patch needs 102 gates of 18 kinds, most of them AO32 (38) and AND4 (19).
+Release 1.2 carries no spare cells, so the change cannot be made in the
+metal layers alone. To make such a change metal-only, a base build would
+carry spare cells spread over the core in clusters, each cluster holding
+AND4, AO32, OR4 and inverter cells, tied off and kept through optimization.
+Section 16.7 sizes that set from the ECO's result.
