@@ -232,3 +232,4 @@ clean-flow:
 
 include make/verification.mk
 include make/handoff.mk
+include make/eco.mk
