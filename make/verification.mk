@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   := 4
 
-.PHONY: bench mutants model proof ci ci-function ci-early ci-floorplan ci-ports
+.PHONY: bench mutants model proof ci ci-function ci-eco ci-early ci-floorplan ci-ports
 
 # ------------------------------------------------------------------------------
 # Bench and models
@@ -53,6 +53,10 @@ proof-age-order:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_JOBS)
 
+# The release 1.3 patch applied to a copy, with its own bench
+ci-eco: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco -j $(SIGNOFF_JOBS)
+
 ci-ports:
 	scripts/check_port_registers.sh build/ci/ports
 
@@ -61,7 +65,7 @@ ci-early: $(BUILD)/3_place.odb
 
 ci-floorplan: check
 
-ci: ci-function ci-ports ci-flow ci-early ci-floorplan
+ci: ci-function ci-eco ci-ports ci-flow ci-early ci-floorplan
 
 # ------------------------------------------------------------------------------
 # Own checks on a netlist or database
@@ -126,8 +130,9 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.def flow/netlist.tcl
 	NETLIST_DB=$(BUILD)/6_final.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl > $(BUILD)/6_final_netlist.log 2>&1
 
 # From a clean checkout: layout to GDS and the views, the sign-off command,
-# then the project's own checks on the final design. Every step runs, and
-# the target fails if any of them failed.
+# then the project's own checks on the final design, and the same for the
+# functional ECO on that design. Every step runs, and the target fails if any
+# of them failed.
 FINAL_DESIGN := NETLIST=$(BUILD)/6_final.v SCAN_LOG=$(BUILD)/4_cts.log
 
 signoff: gds views $(BUILD)/6_final.v
@@ -146,6 +151,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) instance-classes $(FINAL_DESIGN) || status=1; \
 	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
 	    --summary build/signoff/virus_activity.rst || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -195,8 +201,10 @@ drc-windows: $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/report.js
 # SRAM power of the sign-off run, Liberty part and added estimate apart
 MACRO_COUNTS = --count fakeram_256x128=2 --count fakeregfile_128x64=8 --count fakeregfile_64x64=2
 
+MACRO_POWER_OUT ?= build/signoff/macro_power.rst
+
 macro-power:
-	python3 scripts/macro_power.py $(SIGNOFF_RUN) $(MACRO_COUNTS) --out build/signoff/macro_power.rst
+	python3 scripts/macro_power.py $(SIGNOFF_RUN) $(MACRO_COUNTS) --out $(MACRO_POWER_OUT)
 
 critical-paths:
 	PATHS_RUN=$(SIGNOFF_RUN) PATHS_OUT=build/signoff/critical_paths.rst \
