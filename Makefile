@@ -134,7 +134,7 @@ clock-report: $(BUILD)/4_cts_clocks.rpt
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.def
 eco: $(BUILD)/6_final.def
-gds: $(BUILD)/6_final.gds doc/layout.png
+gds: $(BUILD)/6_final.gds
 
 $(SYNTH_NETLIST): $(BUILD)/synth.sum
 	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
@@ -176,9 +176,6 @@ PYTHON_EXE ?= python3
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@
-
-doc/layout.png: $(BUILD)/6_final.gds flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $< $@
 
 # The physical session extracts the SPEF that the others read, and each
 # corner's Liberty view gets a session of its own.

@@ -86,7 +86,11 @@ $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.def flow/netlist.tcl
 	NETLIST_DB=$(ECO_FLOW)/6_final.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl > $(ECO_FLOW)/6_final_netlist.log 2>&1
 
 eco-layout: $(ECO_FLOW)/6_final.def
-eco-gds: $(ECO_FLOW)/6_final.gds
+# The picture in the README is of the released database, the ECO's
+doc/layout.png: $(ECO_FLOW)/6_final.gds flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@
+
+eco-gds: $(ECO_FLOW)/6_final.gds doc/layout.png
 
 ECO_VIEWS := $(ECO_BUILD)/views
 
@@ -119,7 +123,7 @@ eco-power-margin:
 
 # The sign-off command, then the project's own checks on the ECO database.
 # The clock tree is frozen, so its report of release 1.2 stands.
-eco-signoff: eco-source eco-views $(ECO_FLOW)/6_final.v
+eco-signoff: eco-source eco-gds eco-views $(ECO_FLOW)/6_final.v
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_RUN) --record || status=1; \
 	CHECK_STAGE=final CHECK_DB=$(ECO_FLOW)/6_final.odb $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
