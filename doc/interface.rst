@@ -426,14 +426,22 @@ bits       name      meaning
 =========  ========  ==========================================================
 127:126    kind      ``01``
 125:122    opcode    0 ring bounds, 1 engine credits, others rejected
-121:32     --        not read
+121:32     --        reserved, must be 0
 31:0       value     by opcode, below
 =========  ========  ==========================================================
 
 Ring bounds (opcode 0) set the ring to entries ``lo`` (bits 8:0) up to and
 including ``hi`` (bits 24:16). The ring then holds ``hi - lo + 1`` words. The
 packet is rejected if ``lo`` is greater than ``hi``. Bits 15:9 and 31:25 are
-not read. After a core reset the ring holds entries 0 to 511.
+reserved and must be 0. After a core reset the ring holds entries 0 to 511.
+
+From release 1.3 on, a packet whose reserved bits are not all 0 is rejected:
+bits 121:32 of either opcode, and bits 15:9 and 31:25 of a ring bounds
+packet. Such a packet is answered with a configuration error like any other
+rejected packet (detail: the opcode, value: bits 31:0), changes nothing, and
+passes the barrier as every packet does. Release 1.2 and earlier do not read
+these bits, so a packet with any of them set is applied there as if they
+were 0.
 
 Engine credits (opcode 1) set each engine's credit limit, engine e in bits
 4e+3 to 4e. The packet is rejected if any limit is 0 or above 8, so that no
