@@ -682,3 +682,84 @@ their fixes and the runs that cover them are listed below.
        a 60 ps margin and changed no cell.
      - ``make polarity-inverters`` on run 22's final netlist, 7,984 (run 21:
        7,884)
+
+7 Review of the ECO plan
+========================
+
+The ECO plan of release 1.3 (plan, section 16) was read against the
+interface specification, the rest of the plan, the RTL and bench patches, the
+cone script and release 1.2's routed database and reports, before the ECO's
+first sign-off run. Beside the reading, the cone script was run with one
+register left out of its list, every one of the 209 nets that it takes from
+release 1.2 was checked equal to its new counterpart (208 by exhaustive
+simulation of their inputs, one of 111 inputs by a SAT miter; both checkers
+failed on a deliberately swapped pair), and the patched config run was run
+on release 1.2's RTL, where it fails. The findings are listed below. Run 25
+is the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - medium
+     - Random patterns show a changed function at only 2 of the 53 registers,
+       because the load condition of a packet is almost never met by them.
+       With ``config_apply`` left out of the register list the script still
+       exits 0 and leaves that register on its old cone.
+     - The list is derived from the RTL (plan, section 16.2), and the
+       equivalence check of the final netlist against the patched copy's
+       synthesis proves it complete. That check was run on an ECO built with
+       ``config_apply`` left out.
+     - sign-off equiv of run 25; the equivalence run on the ECO without
+       ``config_apply`` (run 25's record)
+   * - E2
+     - medium
+     - The plan placed the new gates' inputs beside the 53 registers. The head
+       word's registers and multiplexers lie along the north edge from x = 42
+       to 122 um, so the first levels of the reduction go there and their
+       outputs run up to 90 um east. The reset synchronizer lies among the
+       registers, not in the west.
+     - Plan section 16.4 corrected. The north strip holds 53 to 60% cell area
+       in 10 um bins, so there are free sites.
+     - slew, capacitance and setup in run 25 (electrical and slack pass)
+   * - E3
+     - medium
+     - The setup estimate set a path delay (250 ps) against a slack (257 ps),
+       counted four levels where the patch puts 7 to 10, and took run 24's
+       slack at these registers as 257 ps where sign-off read +285.9 ps.
+     - Plan section 16.5 derives the estimate from run 24's worst path at
+       these registers, 16 levels, plus one level and the wire from the
+       north strip.
+     - sign-off slack of run 25 at SS
+   * - E4
+     - low
+     - The hold argument said that every new path passes the head word's
+       multiplexer. The synchronized reset, the settle count and the idle
+       flag enter the new gates one or two levels before the data inputs.
+     - Plan section 16.5 states hold by those paths: +37.8 and +42.1 ps at FF
+       in run 24, so no hold repair is needed.
+     - sign-off hold at FF in run 25
+   * - E5
+     - medium
+     - The ECO takes fill and decap cells out around each new cell and places
+       fill again, and the bounds and the frozen exceptions counted no fill.
+     - A frozen check on the first ECO database showed that fill and decap
+       cells are not counted: 102 cells added and 60 removed, with 1,152 fill
+       cells taken out and fill placed again. Plan section 16.5 says so.
+     - frozen check of run 25
+   * - E6
+     - low
+     - Three bench cases (a refused bounds packet followed by the same bounds
+       with clear gaps, a credits packet with random reserved bits, a bounds
+       packet with bit 25 under traffic) show the refusal through the response
+       code alone, with no probe of the state behind them.
+     - Not changed. The model compares every response in full, so an
+       acknowledgement in place of the error fails the run (seen on release
+       1.2's RTL), and the single-bit cases probe the state.
+     - the planted fault ``reserved_gaps`` in run 25's faults check

@@ -1189,7 +1189,18 @@ gates of release 1.2 left without a load           58
 The new gates read the head word's multiplexer outputs (the nets that also
 carry the word to the ring), the opcode and state decode of the host port,
 and the synchronized core reset. Release 1.2's layout buffers the reset as a
-tree, so each new gate reads the copy whose buffer lies nearest to it.
+tree, so each new gate reads the copy whose buffer lies nearest to it. Only
+buffers are followed, never inverters, so every copy has the same polarity.
+
+Random patterns say little about which registers change: the load condition
+of a bounds or credits packet (settle state, settled count, idle core, legal
+opcode and value) is almost never met by them, so only 2 of the 53 registers
+show a different function over the 1,024 patterns. The list of section 16.2
+is therefore taken from the RTL, and the equivalence check of the final
+netlist against the patched copy's synthesis is what proves it complete. The
+script can take no wrong net from release 1.2, because a shared net must
+agree in its support as well as in its values, and all 209 pairs that it
+takes were checked equal by exhaustive simulation or by proof.
 
 16.4 Layout
 -----------
@@ -1199,11 +1210,15 @@ It adds the new gates and nets, connects the 53 registers' data inputs to
 their new cones, and sweeps the gates, repair buffers and hold buffers that
 are left without a load. Every start cell is locked. Each new gate is placed
 at the centre of the pins that it connects and legalized into free sites near
-there, after the fill cells in a window around it are taken out. The
-registers lie between x = 128 and 168 um and y = 92 and 115 um, in the host
-port's region in the north-east of the core, and the multiplexers that the
-new gates read lie beside them. The core holds 86,147 fill and decap cells
-(7,257 um2), so free sites are close to every new gate.
+there, after the fill cells in a window around it are taken out. The 53
+registers lie between x = 128 and 155 um and y = 92 and 104 um, and the reset
+synchronizer lies among them. The head word's registers and multiplexers lie
+along the north edge under the host pins, from x = 42 to 122 um and y = 108
+to 122 um, so the first levels of the reserved-bit reduction are placed
+there, and their outputs run up to 90 um east to the registers. That strip
+holds 53 to 60% cell area in 10 um bins, against up to 93% in the densest
+bins of the core (x = 20 to 60 um). The core holds 86,147 fill and decap
+cells (7,257 um2), so free sites are close to every new gate.
 
 The nets whose pins change lose their wires, and the global route and the
 detailed router route them again incrementally. M8, M9 and the vias between
@@ -1218,7 +1233,8 @@ figures of section 16.3 before the first ECO run.
 figure               bound  derivation
 ===================  =====  ====================================================
 ``cells_added``      160    102 gates, up to 40 repair buffers on nets with
-                            new loads, up to 18 hold buffers
+                            new loads, and 18 more for repair that the run may
+                            need
 ``cells_removed``    100    58 gates and the repair and hold buffers behind them
 ``cells_moved``      0      every start cell is locked
 ``nets_rerouted``    1,050  about 515 nets whose pins change (up to 160 new,
@@ -1239,14 +1255,27 @@ a removed start cell there, so each is listed with its reason. The scan
 shift simulation of all 16 chains and the four-state run are repeated on the
 ECO netlist.
 
-The new paths run from the head word's registers through the multiplexer and
-a reduction of four levels to the 53 registers, about 250 ps at SS against
-the 257 ps of setup slack that those registers had in run 24 and the 1,250 ps
-period. Their hold is at least that of the head word's multiplexer paths, so
-the ECO adds no hold repair on them. The nets read by the new gates take one
-load more, which slows the paths to the ring's write data (hold improves,
-setup moves by a few ps). The new cells draw well under 0.1 mW, so the IR
-drop does not move measurably.
+Fill and decap cells are not counted by the frozen figures, so the fill
+that the ECO takes out and places again needs no entry, while each swept
+logic cell is a removed start cell and is listed.
+
+In run 24 the worst setup slack at the 53 data inputs was +285.9 ps at SS
+(``credit_limit[26]``, launched by the FIFO count that selects the head
+word), on a path of 16 levels. The patch puts 7 to 10 new levels between the
+nets that it reads and each data input, in place of about as many of release
+1.2, so the worst such path has 17 levels: one level and the wire from the
+north strip more, about 60 to 90 ps at SS. That leaves well over the +60 ps
+of section 13 at these registers, and the block's worst path, elsewhere, is
+not touched. The paths with the least hold are those from the synchronized
+reset, the settle count and the idle flag, which enter the new gates one or
+two levels before the data inputs. In run 24 they held +37.8 ps
+(``config_apply`` from the reset) and +42.1 ps at FF, and the data input
+with the least hold had +35.4 ps (``credit_limit[13]``), so the ECO needs no
+hold repair, and the design's worst hold (+1.1 ps, ring skid register to
+ring bank 0's write data) is on no changed net. The nets read by the new
+gates take one load more, which slows the paths to the ring's write data
+(hold improves, setup moves by a few ps). The new cells draw well under
+0.1 mW, so the IR drop does not move measurably.
 
 16.6 Metal-only change and spare cells
 --------------------------------------
