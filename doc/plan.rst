@@ -1280,9 +1280,44 @@ gates take one load more, which slows the paths to the ring's write data
 16.6 Metal-only change and spare cells
 --------------------------------------
 
-The patch needs 102 gates of 18 kinds, most of them AO32 (38) and AND4 (19).
-Release 1.2 carries no spare cells, so the change cannot be made in the
-metal layers alone. To make such a change metal-only, a base build would
-carry spare cells spread over the core in clusters, each cluster holding
-AND4, AO32, OR4 and inverter cells, tied off and kept through optimization.
-Section 16.7 sizes that set from the ECO's result.
+The patch needs 102 gates of 18 kinds, listed below from the ECO's cone
+comparison. Release 1.2 carries no spare cells, so the change could not have
+been made in the metal layers alone.
+
+==================================  =====
+kind                                cells
+==================================  =====
+AO32                                38
+AND4                                19
+AND5                                9
+AO221                               7
+AO332                               6
+AND2                                6
+AND3                                5
+INV                                 5
+OR4, OR5, NOR2, AO21, OA21, OA211,  7
+OA33 (one each)
+==================================  =====
+
+Most of the cells rebuild each register's load multiplexer (AO32), because
+the patch copies the resynthesized cones. With spare cells, the same change
+would be made by hand at the shared signals instead: the 104-input reduction
+of the reserved bits (about 30 AND4 and AND5 cells with a few NOR and inverter
+cells, placed in the north strip under the host pins) and one AND gate into
+each of the two load enables, the apply flag and the response code. That is
+about 35 gates, an estimate that was not built. Spare cells must lie within
+about 20 um of the logic that they join, or the new wires cost more than
+the gates.
+
+The next base build should carry one spare cluster in every 25 x 25 um tile
+of the core outside the macros, about 40 clusters, each of two AND4, two AO32,
+one AO221, one OR4, one NAND2, one NOR2, two INV and one BUF cell of LVT,
+with inputs tied and the cells kept through repair (about 480 cells, 0.6% of
+the instances and about 50 um2). No spare flop is planned, because a
+dont-touch flop stops the clock tree builder and a free one is swept by
+synthesis. Such a set serves a change of a few gates at any register. It
+would have served the load enables, the apply flag and the response code of
+this change, but not the reduction: the north strip spans about four tiles,
+whose clusters hold 8 AND4 cells against the 30 or so four-input gates that
+104 bits need. A change that reads a field this wide stays a resynthesis
+ECO, as this one is. This release builds no spares.
