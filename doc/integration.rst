@@ -369,3 +369,38 @@ sustained cell power    23.74 mW, against a target of 21.9 mW. The whole
 VDD drop                Above the 2.2% aim, below the 2.4% limit, in the
                         north-west scoreboard rows (section 7).
 ======================  ======================================================
+
+12 Release 1.3
+==============
+
+Release 1.3 refuses configuration packets whose reserved bits are not 0
+(interface specification, section 6). Host software that leaves any of
+bits 121:32, or bits 15:9 and 31:25 of a ring bounds packet, set must clear
+them, because such a packet is now answered with a configuration error and
+changes nothing.
+
+The change was made as an ECO on release 1.2's routed database, so nothing
+changes at the boundary. The ports, pin shapes, pin order, outline, bump
+sites, supply grid on M8 and M9 and the clock tree are those of release 1.2,
+which the ECO's sign-off checks against release 1.2's DEF. The abstract LEF
+and the pin order files are therefore unchanged. The netlist, the GDS, the
+SPEF, the Liberty views and the timing reports are new: the ECO added 102
+cells, removed 60, moved none and routed 408 nets again. ``make handoff``
+collects the views and the sign-off reports of the ECO database, and its
+manifest names that database's DEF.
+
+The main figures of the release 1.3 sign-off (run 25) are listed below
+against those of release 1.2 (run 24). The figures of section 10 come from
+run 22, an earlier build of release 1.2.
+
+==========================================  ============  ============
+figure                                      run 24        run 25
+==========================================  ============  ============
+placed instances                            86,392        86,434
+worst setup slack, func, SS                 +127.0 ps     +127.0 ps
+worst hold slack, func, FF                  +1.1 ps       +1.3 ps
+worst hold slack, shift, FF                 +1.8 ps       +1.5 ps
+power-virus power, TT                       102.21 mW     102.23 mW
+VDD drop, at virus power                    2.261%        2.261%
+port register skew to the mean, SS          18.3 ps       18.3 ps
+==========================================  ============  ============

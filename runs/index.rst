@@ -52,6 +52,8 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
       reserve
 24e   24a, no M6 reserve           +104.9      0          +3.3       0         0        not read   86,392
 24    release 1.2, sign-off        +127.0      0          +1.1       0         0        13,971     86,392
+25a   ECO, fill window 2 um        +104.9      0          +3.5       n/a       0        not read   86,434
+25    release 1.3, ECO sign-off    +127.0      0          +1.3       n/a       0        13,975     86,434
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -86,3 +88,9 @@ synthesis and placement (24d placed again), with the instances at the
 global route for the stopped ones, and run 24 is the whole sign-off of
 commit 7491da3, which replaces run 22 as release 1.2. Record: run 24 (early
 clock branches).
+
+Run 25a is the first layout of the configuration reserved-bit ECO on run
+24's routed database, and run 25 the whole sign-off of commit 8f0c1a5,
+which rebuilt release 1.2 and built the ECO on it as release 1.3. The ECO's
+incremental global route prints no overflow figure. Record: run 25
+(configuration reserved-bit ECO).
