@@ -143,7 +143,7 @@
      push_config(OPCODE_RING, {7'h00, 9'd255, 7'h00, 9'd0});
      push_config(OPCODE_CREDITS, 32'h3456_7812);
      push_chains(150, 12, 3, 80);
-@@ -1782,6 +1842,25 @@
+@@ -1782,11 +1842,33 @@
      slow.push_back(7);
      late_credit_barrier(OPCODE_RING, {7'h00, 9'd300, 7'h00, 9'd40}, limit, slow, 600,
                          "late credits behind a ring bounds packet");
@@ -168,4 +168,40 @@
 +    probe_limits(limit, "credits behind a refused packet after the core reset");
    endtask
  
++  localparam int WINDOW_ENTRIES = 24;
++
    task automatic test_errors();
+     int stale_source, fresh_dest, blocker, null_task, reader, late, first_reader, writer;
+-    int b, f, g, h, held_number, wrong_tag;
++    int b, f, g, h, held_number, wrong_tag, shared;
++    int readers[$];
+ 
+     set_engines(2, 10, 0, 0, 0, 0, 0);
+ 
+@@ -1865,6 +1947,26 @@
+     void'(push_task(7, buffer_id(7, 41, 0), b));
+     wait_idle(2000, "late reader case");
+ 
++    // null task in the last window entry
++    // Readers of a held writer fill every other entry, so the null task must
++    // take the last one. A grant from that entry must carry its cause intact.
++    shared = buffer_id(0, 45, 0);
++    engines[3].hold = 1;
++    writer = push_task(3, shared);
++    wait_dispatched(writer, 400, "full window case");
++    for (int i = 0; i < WINDOW_ENTRIES - 1; i++)
++      readers.push_back(push_task(i % NUM_ENGINES, buffer_id(1 + i % 7, 46 + i / 7, 0), shared));
++    null_task = push_raw(6, 0, 1, 0, buffer_id(2, 50, 0), host_version[buffer_id(2, 50, 0)] + 1,
++                         buffer_id(3, 50, 1), host_version[buffer_id(3, 50, 1)] + 1, 0, 0);
++    wait_answered(null_task, 400, "full window case");
++    foreach (readers[i])
++      if (model.tasks[readers[i]].dispatch_edge >= 0)
++        bench_fail($sformatf("full window case: reader %0d dispatched while its writer is held",
++                             readers[i]));
++    release_task(writer);
++    engines[3].hold = 0;
++    wait_idle(2000, "full window case");
++
+     // completions for a tag never dispatched, on the wrong engine, and twice
+     engines[6].inject_done.push_back({7'd77, 25'h0abcdef});
+     wait_idle(400, "completion of an idle tag");
