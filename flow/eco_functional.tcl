@@ -335,7 +335,22 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: [dict size $touched] nets with changed pins, $rerouted of them had wires"
-global_route -end_incremental
+
+# The incremental route writes its overflow to the congestion report, which
+# stays empty or unwritten on a clean route.
+set congestion $build/6_eco_congestion.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set markers 0
+if {[file exists $congestion]} {
+    set channel [open $congestion]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts "Route: $markers overflow markers in [file tail $congestion]"
+if {$markers > $::env(ROUTE_OVERFLOW_ALLOWED)} {
+    error "eco: incremental global route left $markers overflow markers, see $congestion"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -345,6 +360,16 @@ foreach inst $locked {
     }
 }
 flow_save 6_eco_placed
+
+# Centres of the new cells, for the DRC windows that must be checked
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set channel [open $build/6_eco_cells.csv w]
+puts $channel "cell,x_um,y_um"
+foreach {name inst} $new_cells {
+    lassign [location $inst] x y
+    puts $channel [format "%s,%.3f,%.3f" [$inst getName] [expr {$x / $units}] [expr {$y / $units}]]
+}
+close $channel
 
 set drc_report $build/6_eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

@@ -2,8 +2,11 @@
 # eco.mk                                    functional ECO on the released block
 # ==============================================================================
 
-ECO_NAME     := config_reserved
-ECO_CONFIG   := signoff/$(TOP)_eco1.toml
+# A functional change to a released database keeps its patches under
+# eco/NAME/ and its own sign-off configuration, as in
+# make eco-signoff ECO_NAME=NAME ECO_CONFIG=signoff/fayalite_cp_eco2.toml
+ECO_NAME     ?=
+ECO_CONFIG   ?=
 ECO_BUILD    := build/eco
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_PATCHES  := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -19,6 +22,8 @@ ECO_SYNTH    := $(ECO_BUILD)/synth/$(TOP).v
 
 # The copy is made again on every call, and each later step compares content
 $(ECO_BUILD)/source.sum: FORCE
+	@[ -n "$(ECO_NAME)" ] && [ -d eco/$(ECO_NAME) ] && [ -f "$(ECO_CONFIG)" ] \
+	    || { echo "eco: give ECO_NAME (a folder under eco/) and ECO_CONFIG (its sign-off configuration)"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -64,7 +69,7 @@ $(ECO_PATCH): $(ECO_BUILD)/cones.sum
 	    --summary $(ECO_BUILD)/cones.txt --patch $@
 
 # ------------------------------------------------------------------------------
-# Layout on release 1.2's routed database
+# Layout on the released routed database
 # ------------------------------------------------------------------------------
 
 .PHONY: eco-layout eco-gds eco-views
@@ -86,11 +91,8 @@ $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.def flow/netlist.tcl
 	NETLIST_DB=$(ECO_FLOW)/6_final.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl > $(ECO_FLOW)/6_final_netlist.log 2>&1
 
 eco-layout: $(ECO_FLOW)/6_final.def
-# The picture in the README is of the released database, the ECO's
-doc/layout.png: $(ECO_FLOW)/6_final.gds flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $< $@
 
-eco-gds: $(ECO_FLOW)/6_final.gds doc/layout.png
+eco-gds: $(ECO_FLOW)/6_final.gds
 
 ECO_VIEWS := $(ECO_BUILD)/views
 
@@ -113,19 +115,23 @@ eco-views: $(ECO_FLOW)/6_final.gds
 
 .PHONY: eco-signoff eco-power-margin
 
-ECO_RUN    := build/signoff/$(TOP)_eco1
+ECO_RUN    := build/signoff/$(TOP)_$(ECO_NAME)
 ECO_CHECKS := build/own_checks/eco
 ECO_FINAL  := NETLIST=$(ECO_FLOW)/6_final.v SCAN_LOG=$(BUILD)/4_cts.log OWN_CHECKS=$(ECO_CHECKS)
 
 eco-power-margin:
-	signoff run signoff/$(TOP)_eco1_sustained.toml --only power --out build/signoff/eco_sustained -j $(SIGNOFF_JOBS)
+	signoff run $(ECO_CONFIG:.toml=_sustained.toml) --only power --out build/signoff/eco_sustained -j $(SIGNOFF_JOBS)
 	tclsh scripts/power_margin.tcl $(ECO_RUN)/report.json build/signoff/eco_sustained/report.json
 
 # The sign-off command, then the project's own checks on the ECO database.
-# The clock tree is frozen, so its report of release 1.2 stands.
+# The clock tree is frozen, so the released database's clock report stands.
+# The deck samples windows, so DRC runs with more seeds until every window
+# that holds a new cell has been checked.
 eco-signoff: eco-source eco-gds eco-views $(ECO_FLOW)/6_final.v
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_RUN) --record || status=1; \
+	$(MAKE) drc-windows SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=$(ECO_RUN) DRC_GDS=$(ECO_FLOW)/6_final.gds \
+	    DRC_PREFIX=eco_drc_seed DRC_CELLS=$(ECO_FLOW)/6_eco_cells.csv || status=1; \
 	CHECK_STAGE=final CHECK_DB=$(ECO_FLOW)/6_final.odb $(LAYOUT) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) scan-sim xsim $(ECO_FINAL) || status=1; \
 	$(MAKE) figures DB=$(ECO_FLOW)/6_final.odb FIGURES_STAGE=final START_NETLIST=$(ECO_SYNTH) || status=1; \

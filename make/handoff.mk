@@ -5,10 +5,9 @@
 HANDOFF     := build/handoff
 SIGNOFF_RUN := build/signoff/$(TOP)
 
-# Integration receives the database of the latest release, the ECO's
-HANDOFF_FLOW  = $(ECO_FLOW)
-HANDOFF_VIEWS = $(ECO_VIEWS)
-HANDOFF_RUN   = $(ECO_RUN)
+HANDOFF_FLOW  = $(BUILD)
+HANDOFF_VIEWS = $(VIEWS)
+HANDOFF_RUN   = $(SIGNOFF_RUN)
 PIN_ORDER   := doc/pins
 MODES       := func shift
 CORNERS     := SS TT FF
@@ -42,7 +41,7 @@ HANDOFF_INPUTS = $(HANDOFF_FLOW)/6_final.def $(HANDOFF_FLOW)/bumps.csv \
 
 # The sign-off run is taken as it stands, whatever its verdict, and the
 # verdict goes into the manifest. Only a missing file stops the target.
-handoff: eco-views
+handoff: views
 	@missing=0; \
 	for file in $(HANDOFF_INPUTS); do \
 	    [ -f $$file ] || { echo "handoff: $$file is missing"; missing=1; }; \

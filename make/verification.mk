@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   := 4
 
-.PHONY: bench mutants model proof ci ci-function ci-eco ci-early ci-floorplan ci-ports
+.PHONY: bench mutants model proof ci ci-function ci-early ci-floorplan ci-ports
 
 # ------------------------------------------------------------------------------
 # Bench and models
@@ -53,10 +53,6 @@ proof-age-order:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_JOBS)
 
-# The release 1.3 patch applied to a copy, with its own bench
-ci-eco: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco -j $(SIGNOFF_JOBS)
-
 ci-ports:
 	scripts/check_port_registers.sh build/ci/ports
 
@@ -65,7 +61,7 @@ ci-early: $(BUILD)/3_place.odb
 
 ci-floorplan: check
 
-ci: ci-function ci-eco ci-ports ci-flow ci-early ci-floorplan
+ci: ci-function ci-ports ci-flow ci-early ci-floorplan
 
 # ------------------------------------------------------------------------------
 # Own checks on a netlist or database
@@ -130,9 +126,8 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.def flow/netlist.tcl
 	NETLIST_DB=$(BUILD)/6_final.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl > $(BUILD)/6_final_netlist.log 2>&1
 
 # From a clean checkout: layout to GDS and the views, the sign-off command,
-# then the project's own checks on the final design, and the same for the
-# functional ECO on that design. Every step runs, and the target fails if any
-# of them failed.
+# then the project's own checks on the final design. Every step runs, and
+# the target fails if any of them failed.
 FINAL_DESIGN := NETLIST=$(BUILD)/6_final.v SCAN_LOG=$(BUILD)/4_cts.log
 
 signoff: gds views $(BUILD)/6_final.v
@@ -151,7 +146,6 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) instance-classes $(FINAL_DESIGN) || status=1; \
 	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
 	    --summary build/signoff/virus_activity.rst || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -187,16 +181,19 @@ hold-buffers: $(DB)
 # The DRC deck samples 65 of the die's 325 windows a run. More seeds on the
 # same database, side by side as in make -j 3 drc-windows, and the windows
 # checked over all of them with the sign-off run's own.
-DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+DRC_SEEDS  ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+DRC_GDS    ?= $(BUILD)/6_final.gds
+DRC_PREFIX ?= drc_seed
+DRC_CELLS  ?=
 
-build/signoff/drc_seed%/report.json: $(BUILD)/6_final.gds
+build/signoff/$(DRC_PREFIX)%/report.json: $(DRC_GDS)
 	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out build/signoff/drc_seed$* -j $(SIGNOFF_JOBS) \
-	    > build/signoff/drc_seed$*.log 2>&1 || { tail -5 build/signoff/drc_seed$*.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out build/signoff/$(DRC_PREFIX)$* -j $(SIGNOFF_JOBS) \
+	    > build/signoff/$(DRC_PREFIX)$*.log 2>&1 || { tail -5 build/signoff/$(DRC_PREFIX)$*.log; exit 1; }
 
-drc-windows: $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/report.json)
-	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_RUN) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)) \
-	    --out build/signoff/drc_windows.txt
+drc-windows: $(foreach seed,$(DRC_SEEDS),build/signoff/$(DRC_PREFIX)$(seed)/report.json)
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_RUN) $(foreach seed,$(DRC_SEEDS),build/signoff/$(DRC_PREFIX)$(seed)) \
+	    $(if $(DRC_CELLS),--cells $(DRC_CELLS)) --out build/signoff/$(DRC_PREFIX)_windows.txt
 
 # SRAM power of the sign-off run, Liberty part and added estimate apart
 MACRO_COUNTS = --count fakeram_256x128=2 --count fakeregfile_128x64=8 --count fakeregfile_64x64=2

@@ -95,3 +95,8 @@ name    = "stale_lane_proof"
 patch   = "tests/faults/stale_lane.patch"
 command = "sby -f -d build/formal/stale_lane tb/pool_room.sby whole"
 says    = "DONE (FAIL"
+
+# Reserved bits of a configuration packet
+[[fault]]
+patch = "tests/faults/reserved_gaps.patch"
+fails = "bench:run/test=config"

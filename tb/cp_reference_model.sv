@@ -645,13 +645,15 @@ package cp_reference_model_pkg;
       value  = word[31:0];
       good   = 0;
       if (opcode == OPCODE_RING) begin
-        good = value[8:0] <= value[24:16];
+        good = value[8:0] <= value[24:16] && value[15:9] == '0 && value[31:25] == '0;
       end else if (opcode == OPCODE_CREDITS) begin
         good = 1;
         for (int e = 0; e < NUM_ENGINES; e++)
           if (value[4*e +: 4] == 0 || value[4*e +: 4] > 8)
             good = 0;
       end
+      if (word[121:32] != '0)
+        good = 0;
 
       r              = new();
       r.word         = response(good ? CODE_CONFIG_ACK : CODE_CONFIG_ERROR, 4'(opcode), 7'd0, 3'd0, value);
