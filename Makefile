@@ -20,6 +20,10 @@ MACROS    := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 # Settings by stage
 # ------------------------------------------------------------------------------
 
+# Core clock period in ps that the database is built for. Each speed grade's
+# sign-off times it at that grade's own period.
+CORE_PERIOD            := 1250
+
 CORE_UTILIZATION       := 0.52
 CORE_MARGIN            := 2.16
 PLACE_DENSITY          := uniform
@@ -57,6 +61,7 @@ export SYNTH_EFFORT
 export SYNTH_DIR        := $(BUILD)/synth
 export SYNTH_NETLIST    := $(BUILD)/synth/$(TOP).v
 export SDC_FILE         := constraints/func.sdc
+export CORE_PERIOD
 export CORE_UTILIZATION
 export CORE_MARGIN
 export PLACE_DENSITY
@@ -99,23 +104,23 @@ ROUTE_INPUTS     = $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl
 ECO_INPUTS       = $(BUILD)/5_route.def $(FLOW_COMMON) flow/eco.tcl $(wildcard $(ECO_PARASITICS)/*.spef)
 
 $(BUILD)/synth.sum: FORCE
-	$(call checksum,$(SYNTH_INPUTS),$(WINDOW_DEPTH) $(SYNTH_EFFORT))
+	$(call checksum,$(SYNTH_INPUTS),$(WINDOW_DEPTH) $(SYNTH_EFFORT) $(CORE_PERIOD))
 $(BUILD)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call checksum,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_MARGIN))
+	$(call checksum,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_MARGIN) $(CORE_PERIOD))
 $(BUILD)/pins.sum: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call checksum,$(PINS_INPUTS),)
 $(BUILD)/pdn.sum: $(BUILD)/2_2_pins.odb FORCE
 	$(call checksum,$(PDN_INPUTS),)
 $(BUILD)/place.sum: $(BUILD)/2_3_pdn.odb FORCE
-	$(call checksum,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(SCAN_FABRIC_CHAINS))
+	$(call checksum,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(SCAN_FABRIC_CHAINS) $(CORE_PERIOD))
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb FORCE
-	$(call checksum,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_ARGS_CORE) $(CTS_ARGS_FABRIC) $(SCAN_CORE_CHAINS) $(SCAN_FABRIC_CHAINS))
+	$(call checksum,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_ARGS_CORE) $(CTS_ARGS_FABRIC) $(SCAN_CORE_CHAINS) $(SCAN_FABRIC_CHAINS) $(CORE_PERIOD))
 $(BUILD)/grt.sum: $(BUILD)/4_cts.odb FORCE
-	$(call checksum,$(GRT_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_OVERFLOW_ALLOWED))
+	$(call checksum,$(GRT_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_OVERFLOW_ALLOWED) $(CORE_PERIOD))
 $(BUILD)/route.sum: $(BUILD)/5_1_grt.odb FORCE
-	$(call checksum,$(ROUTE_INPUTS),$(ROUTE_ITERATIONS) $(FILL_CELLS))
+	$(call checksum,$(ROUTE_INPUTS),$(ROUTE_ITERATIONS) $(FILL_CELLS) $(CORE_PERIOD))
 $(BUILD)/eco.sum: $(BUILD)/5_route.def FORCE
-	$(call checksum,$(ECO_INPUTS),$(ECO_PARASITICS))
+	$(call checksum,$(ECO_INPUTS),$(ECO_PARASITICS) $(CORE_PERIOD))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -177,15 +182,19 @@ PYTHON_EXE ?= python3
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@
 
-# The physical session extracts the SPEF that the others read, and each
-# corner's Liberty view gets a session of its own.
+# The physical session extracts the SPEF that the others read, each corner's
+# Liberty view gets a session of its own, and each speed grade its own SDC.
 views: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	VIEW_JOB=physical VIEW_CORNER=TT $(LAYOUT) flow/views.tcl > $(VIEWS)/physical.log 2>&1
 	for corner in SS TT FF; do \
 	    VIEW_JOB=liberty VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 || exit 1; \
 	done
-	VIEW_JOB=shift VIEW_CORNER=TT $(LAYOUT) flow/views.tcl > $(VIEWS)/shift.log 2>&1
+	for view in func,1ghz,1000 shift,1ghz,1000 func,800mhz,1250 shift,800mhz,1250; do \
+	    set -- $$(echo $$view | tr , ' '); \
+	    VIEW_JOB=sdc VIEW_CORNER=TT VIEW_MODE=$$1 VIEW_GRADE=$$2 CORE_PERIOD=$$3 \
+	        $(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$$2_$$1.log 2>&1 || exit 1; \
+	done
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	@ls $(VIEWS)
 

@@ -59,17 +59,15 @@ switch $job {
         read_sdc constraints/func.sdc
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $views/$top.spef
-        read_spef $views/$top.spef
-        read_sdc constraints/common/integration.sdc
-        write_sdc $views/${top}_func.sdc
         write_abstract_lef -bloat_occupied_layers $views/$top.lef
         write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER* DECAP*} $views/$top.v
     }
-    shift {
-        read_sdc constraints/shift.sdc
-        read_spef $views/$top.spef
+    sdc {
+        # One a mode and speed grade, at the core period in CORE_PERIOD
+        set mode $::env(VIEW_MODE)
+        read_sdc constraints/$mode.sdc
         read_sdc constraints/common/integration.sdc
-        write_sdc $views/${top}_shift.sdc
+        write_sdc $views/${top}_$::env(VIEW_GRADE)_$mode.sdc
     }
     default {
         error "views: unknown job $job"

@@ -2,10 +2,22 @@
 # verification.mk                           bench, models and CI targets
 # ==============================================================================
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Speed grades. The database is built for the first and signed off at each
+# grade's core period under that grade's configuration, as in
+# make power-margin GRADE=800mhz
+GRADES              := 1ghz 800mhz
+GRADE               ?= 1ghz
+GRADE_NAME_1ghz     := $(TOP)_1ghz
+GRADE_NAME_800mhz   := $(TOP)
+GRADE_PERIOD_1ghz   := 1000
+GRADE_PERIOD_800mhz := 1250
+GRADE_NAME           = $(GRADE_NAME_$(GRADE))
+
+SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
+SIGNOFF_RUN    ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_JOBS   := 4
 
-.PHONY: bench mutants model proof ci ci-function ci-early ci-floorplan ci-ports
+.PHONY: bench mutants model proof ci ci-function ci-function-800mhz ci-function-1ghz ci-early ci-floorplan ci-ports
 
 # ------------------------------------------------------------------------------
 # Bench and models
@@ -50,14 +62,26 @@ proof-age-order:
 # CI
 # ------------------------------------------------------------------------------
 
+# Coverage and mutants once, at the 800 MHz grade, and the bench of the
+# 1.0 GHz grade beside them
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_JOBS)
+	@$(MAKE) --no-print-directory -j 2 ci-function-800mhz ci-function-1ghz
+
+ci-function-800mhz:
+	signoff run signoff/$(GRADE_NAME_800mhz).toml --only lock,design,bench,coverage,mutants \
+	    --out build/ci/function_800mhz -j $(SIGNOFF_JOBS)
+
+ci-function-1ghz:
+	signoff run signoff/$(GRADE_NAME_1ghz).toml --only lock,design,bench --out build/ci/function_1ghz -j $(SIGNOFF_JOBS)
 
 ci-ports:
 	scripts/check_port_registers.sh build/ci/ports
 
 ci-early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/ci/early -j $(SIGNOFF_JOBS)
+	@$(MAKE) --no-print-directory -j 2 $(foreach grade,$(GRADES),ci-early-$(grade))
+
+ci-early-%: $(BUILD)/3_place.odb
+	signoff run signoff/$(GRADE_NAME_$*).toml --early $(BUILD)/3_place.def --out build/ci/early_$* -j $(SIGNOFF_JOBS)
 
 ci-floorplan: check
 
@@ -102,19 +126,19 @@ FIGURES_STAGE ?= placement
 figures: $(DB)
 	FIGURES_DB=$(DB) FIGURES_STAGE=$(FIGURES_STAGE) FIGURES_NETLIST=$(START_NETLIST) $(LAYOUT) scripts/design_figures.tcl
 
-# Both power runs read the final database named in the configurations. The
-# virus figure comes from the whole sign-off run unless VIRUS_REPORT names the
-# report of power-virus.
-VIRUS_REPORT ?= build/signoff/$(TOP)/report.json
+# Both power runs read the final database named in the configurations, at
+# the grade's period. The virus figure comes from the grade's whole sign-off
+# run unless VIRUS_REPORT names the report of power-virus.
+VIRUS_REPORT ?= $(SIGNOFF_RUN)/report.json
 
 power-virus:
-	signoff run $(SIGNOFF_CONFIG) --only power --out build/signoff/virus -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only power --out build/signoff/$(GRADE_NAME)_virus -j $(SIGNOFF_JOBS)
 
 power-sustained:
-	signoff run signoff/$(TOP)_sustained.toml --only power --out build/signoff/sustained -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(GRADE_NAME)_sustained.toml --only power --out build/signoff/$(GRADE_NAME)_sustained -j $(SIGNOFF_JOBS)
 
 power-margin: power-sustained
-	tclsh scripts/power_margin.tcl $(VIRUS_REPORT) build/signoff/sustained/report.json
+	tclsh scripts/power_margin.tcl $(VIRUS_REPORT) build/signoff/$(GRADE_NAME)_sustained/report.json
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -125,28 +149,50 @@ power-margin: power-sustained
 $(BUILD)/6_final.v: $(BUILD)/6_final.def flow/netlist.tcl
 	NETLIST_DB=$(BUILD)/6_final.odb NETLIST_OUT=$@ $(LAYOUT) flow/netlist.tcl > $(BUILD)/6_final_netlist.log 2>&1
 
-# From a clean checkout: layout to GDS and the views, the sign-off command,
-# then the project's own checks on the final design. Every step runs, and
-# the target fails if any of them failed.
-FINAL_DESIGN := NETLIST=$(BUILD)/6_final.v SCAN_LOG=$(BUILD)/4_cts.log
+# From a clean checkout: layout to GDS and the views, then each grade's
+# sign-off run and its own checks of figures that follow the clock, side by
+# side, then the checks that hold at any period. Every step runs, and the
+# target fails if any of them failed. SIGNOFF_FLAGS=--release gives release
+# runs, and SIGNOFF_FLAGS=--record renews runs/signoff.csv one grade at a
+# time, since both runs write that file.
+FINAL_DESIGN  := NETLIST=$(BUILD)/6_final.v SCAN_LOG=$(BUILD)/4_cts.log
+SIGNOFF_FLAGS ?=
+GRADE_JOBS     = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
+
+.PHONY: grade-signoff grade-clock-report $(foreach grade,$(GRADES),grade-signoff-$(grade))
 
 signoff: gds views $(BUILD)/6_final.v
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) --record || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) -j $(GRADE_JOBS) $(foreach grade,$(GRADES),grade-signoff-$(grade)) || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) scan-sim xsim $(FINAL_DESIGN) || status=1; \
 	$(MAKE) figures || status=1; \
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \
-	$(MAKE) power-margin || status=1; \
-	$(MAKE) macro-power || status=1; \
 	$(MAKE) proof || status=1; \
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) polarity-inverters $(FINAL_DESIGN) || status=1; \
 	$(MAKE) instance-classes $(FINAL_DESIGN) || status=1; \
-	python3 scripts/virus_activity.py build/signoff/$(TOP)/activity/activity.tcl \
-	    --summary build/signoff/virus_activity.rst || status=1; \
 	exit $$status
+
+grade-signoff-%:
+	$(MAKE) grade-signoff GRADE=$*
+
+grade-signoff:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) grade-clock-report GRADE=$(GRADE) || status=1; \
+	$(MAKE) power-margin GRADE=$(GRADE) || status=1; \
+	$(MAKE) macro-power GRADE=$(GRADE) || status=1; \
+	$(MAKE) ir-before GRADE=$(GRADE) && $(MAKE) ir-maps GRADE=$(GRADE) || status=1; \
+	python3 scripts/virus_activity.py $(SIGNOFF_RUN)/activity/activity.tcl \
+	    --summary build/signoff/$(GRADE_NAME)_virus_activity.rst || status=1; \
+	exit $$status
+
+# Skew, insertion delay and gated share at the grade's period
+grade-clock-report: $(BUILD)/4_cts.odb scripts/clock_report.tcl
+	CORE_PERIOD=$(GRADE_PERIOD_$(GRADE)) CLOCK_DB=$(BUILD)/4_cts.odb $(LAYOUT) scripts/clock_report.tcl \
+	    > build/signoff/$(GRADE_NAME)_clocks.log 2>&1; \
+	status=$$?; grep -E "^(pass|MISS|FAIL|clock_report|      )" build/signoff/$(GRADE_NAME)_clocks.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Records of a whole sign-off run
@@ -154,9 +200,8 @@ signoff: gds views $(BUILD)/6_final.v
 
 .PHONY: ir-before ir-maps hold-buffers critical-paths macro-power drc-windows
 
-SIGNOFF_RUN   ?= build/signoff/$(TOP)
 IR_BEFORE     := build/ir_before
-IR_BEFORE_RUN := build/signoff/ir_before
+IR_BEFORE_RUN  = build/signoff/$(GRADE_NAME)_ir_before
 
 # The final netlist and placement under the grid as planned. Its IR check is
 # expected to miss, so only missing drop files stop the map.
@@ -165,14 +210,14 @@ $(IR_BEFORE)/6_final.def: $(BUILD)/6_final.def flow/pdn.tcl flow/grid_planned.tc
 	GRID_DB=$(BUILD)/6_final.odb FLOW_BUILD=$(IR_BEFORE) $(LAYOUT) flow/grid_planned.tcl > $(IR_BEFORE)/grid.log 2>&1
 
 ir-before: $(IR_BEFORE)/6_final.def
-	-signoff run signoff/$(TOP)_planned_grid.toml --only ir -j $(SIGNOFF_JOBS) --out $(IR_BEFORE_RUN)
+	-signoff run signoff/$(GRADE_NAME)_planned_grid.toml --only ir -j $(SIGNOFF_JOBS) --out $(IR_BEFORE_RUN)
 
-# Both maps on one scale, each with the feed points of its own grid
+# Both maps of a grade on one scale, each with the feed points of its own grid
 ir-maps:
-	python3 scripts/ir_map.py $(IR_BEFORE_RUN) doc/ir_before.png build/signoff/ir_before.rst \
-	    --bumps $(BUILD)/bumps.csv --sources signoff/$(TOP)_planned_grid.toml --title "grid as planned"
-	python3 scripts/ir_map.py $(SIGNOFF_RUN) doc/ir_after.png build/signoff/ir_after.rst \
-	    --bumps $(BUILD)/bumps.csv --sources $(SIGNOFF_CONFIG) --title "final grid"
+	python3 scripts/ir_map.py $(IR_BEFORE_RUN) doc/ir_before_$(GRADE).png build/signoff/$(GRADE_NAME)_ir_before.rst \
+	    --bumps $(BUILD)/bumps.csv --sources signoff/$(GRADE_NAME)_planned_grid.toml --title "grid as planned, $(GRADE)"
+	python3 scripts/ir_map.py $(SIGNOFF_RUN) doc/ir_after_$(GRADE).png build/signoff/$(GRADE_NAME)_ir_after.rst \
+	    --bumps $(BUILD)/bumps.csv --sources signoff/$(TOP).database.toml --title "final grid, $(GRADE)"
 
 # Hold buffers of a database by the class of endpoint that they serve
 hold-buffers: $(DB)
@@ -198,11 +243,12 @@ drc-windows: $(foreach seed,$(DRC_SEEDS),build/signoff/$(DRC_PREFIX)$(seed)/repo
 # SRAM power of the sign-off run, Liberty part and added estimate apart
 MACRO_COUNTS = --count fakeram_256x128=2 --count fakeregfile_128x64=8 --count fakeregfile_64x64=2
 
-MACRO_POWER_OUT ?= build/signoff/macro_power.rst
+MACRO_POWER_OUT ?= build/signoff/$(GRADE_NAME)_macro_power.rst
 
 macro-power:
-	python3 scripts/macro_power.py $(SIGNOFF_RUN) $(MACRO_COUNTS) --out $(MACRO_POWER_OUT)
+	python3 scripts/macro_power.py $(SIGNOFF_RUN) $(MACRO_COUNTS) --limits signoff/$(GRADE_NAME).limits.toml \
+	    --out $(MACRO_POWER_OUT)
 
 critical-paths:
-	PATHS_RUN=$(SIGNOFF_RUN) PATHS_OUT=build/signoff/critical_paths.rst \
+	PATHS_RUN=$(SIGNOFF_RUN) PATHS_OUT=build/signoff/$(GRADE_NAME)_critical_paths.rst \
 	    openroad -no_splash -no_init -exit scripts/critical_paths.tcl

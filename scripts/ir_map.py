@@ -469,7 +469,7 @@ def main():
     parser.add_argument("rst", help="table of the worst instances to write")
     parser.add_argument("--def", dest="def_file", help="layout of the run (default RUN/layout/final.def)")
     parser.add_argument("--bumps", default="build/flow/bumps.csv")
-    parser.add_argument("--sources", default="signoff/fayalite_cp.toml",
+    parser.add_argument("--sources", default="signoff/fayalite_cp.database.toml",
                         help="TOML file with sources.VDD and sources.VSS")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))

@@ -1,5 +1,5 @@
 # ==============================================================================
-# fayalite_cp_planned_grid.toml    IR drop under the grid as planned
+# fayalite_cp_planned_grid.toml    IR under the planned grid, 800 MHz
 # ==============================================================================
 
 # Run with --only ir on the final netlist and placement, with the grid rebuilt
@@ -26,13 +26,16 @@ sources.VSS = [["M9", 30.160, 69.000], ["M9", 30.160, 75.000], ["M9", 30.160, 81
 # Modes
 # ------------------------------------------------------------------------------
 
+# The constraints take the core period in ps from CORE_PERIOD.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -2,8 +2,14 @@
 # clocks.sdc                                functional clocks
 # ==============================================================================
 
-# Core clock, 800 MHz
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# Core clock at the speed grade's period in ps: 1000 for 1.0 GHz, 1250 for
+# 800 MHz. One database is timed at both, so the period comes from the
+# sign-off mode or the flow's environment and has no default.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "clocks.sdc: CORE_PERIOD (core clock period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 
