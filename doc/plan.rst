@@ -1321,3 +1321,155 @@ this change, but not the reduction: the north strip spans about four tiles,
 whose clusters hold 8 AND4 cells against the 30 or so four-input gates that
 104 bits need. A change that reads a field this wide stays a resynthesis
 ECO, as this one is. This release builds no spares.
+
+17 1.0 GHz speed grade
+======================
+
+Release 2.0 adds a 1.0 GHz grade of the block. One new database is built
+with the core clock at 1.0 ns, on the outline, pins, pin order and bump
+array of release 1.3, and it is signed off twice: at 1.0 GHz under the
+grade's limits and at 800 MHz under the specification's. The grade's limits
+differ from the specification's in the core period alone and in the SRAM
+power estimates, which scale by 1.25 (3.75, 2.5 and 1.875 mW), because the
+energy of an access stays. The port budgets stay in the same picoseconds.
+Release 1.3's reserved-bit change is part of the base RTL from this release
+on.
+
+17.1 Release 1.3 at 1.0 ns
+--------------------------
+
+Release 1.3's database, timed at 1.0 ns by the sign-off command (run 26),
+misses setup at SS by 123.0 ps, with 1,991 failing endpoints and -70.0 ns in
+all. Hold does not depend on the period. The failing endpoints are grouped
+below by the units of their start and end (``scripts/slack_classes.py``,
+func mode at SS).
+
+=================================  =========  ==========  =========
+class                              endpoints  worst (ps)  total (ns)
+=================================  =========  ==========  =========
+scoreboard read-modify-write       639        -123.0      -26.78
+completion link pick               110        -120.2      -3.93
+completion to scoreboard updates   454        -82.9       -13.95
+ports                              12         -82.3       -0.49
+wake comparators                   629        -74.4       -19.45
+select loop                        48         -71.0       -2.25
+payload read to dispatch           0          --          --
+others                             99         -102.2      -3.64
+=================================  =========  ==========  =========
+
+The worst path of each class has 18 to 27 cells after its launching
+register. The worst ports are the core reset synchronizer's output to the
+``*_done_ready`` outputs (620 ps budget), and the worst of the others run
+inside the in-flight table and the host port. Release 1.3 was built for
+1.25 ns with 2.93% SLVT cells, so none of these paths had been sped up
+beyond what 1.25 ns needed.
+
+17.2 Levers
+-----------
+
+Synthesis and every timing repair of the flow read the clock period, and
+SLVT cells are open to both, within the budget of 35% of cells. The first
+lever for every class is therefore the same flow at 1.0 ns. The other
+levers, in the order they would be used for a class that still fails, are
+sizing and SLVT on that class's cones, a placement bound that pulls its
+cells together, useful skew at its end registers, and a macro move for the
+scoreboard banks. An RTL change is kept for a class whose logic depth
+cannot meet 1.0 ns with these.
+
+Run 27 is the flow of release 1.3, unchanged but for the core period of
+1.0 ns. Synthesis estimated a miss of 41 ps, and the layout repairs closed
+it. The sign-off command times the routed database (slack, clock and
+electrical checks) with the worst class figures below.
+
+=================================  ============  ============
+class                              run 26 (ps)   run 27 (ps)
+=================================  ============  ============
+scoreboard read-modify-write       -123.0        +76.8
+ports                              -82.3         +81.4
+completion link pick               -120.2        +82.2
+select loop                        -71.0         +102.7
+wake comparators                   -74.4         +110.2
+completion to scoreboard updates   -82.9         +125.9
+payload read to dispatch           --            +171.3
+=================================  ============  ============
+
+Setup at SS is +76.8 ps, hold at FF +1.4 ps in func mode and +10.6 ps at SS
+in shift mode, and the slack and electrical checks pass. The flow counts
+88,076 placed instances, of which 11.0% are SLVT. Every class meets 1.0 ns
+with the first lever, so no RTL change, bound, skew or macro move is made
+for timing. The select loop stays one cycle, and the pipeline of section 6
+is unchanged, so one task a cycle and the seven-edge wake hold at both
+grades.
+
+17.3 Power at 1.0 GHz
+---------------------
+
+Run 27's virus power is 127 mW against 102.2 mW on release 1.3 at 800 MHz
+(run 25). Dynamic power scales with the clock, and the SRAM estimates are
+31.25 mW in place of 25. The eight scoreboard banks draw 8.0 mW each (5.5 mW
+of Liberty power and the 2.5 mW estimate), 64 mW in all, half the block's
+power, in the west 80 um of the die.
+
+17.4 Grid and IR
+----------------
+
+Under release 1.3's grid, run 27 drops 19.3 mV (2.76%) on VDD and 15.0 mV
+(2.14%) on VSS, against the bar of 2.4%. The worst point is where it was at
+800 MHz, at the north-west scoreboard rows (13, 98 um), 65 to 75 um from the
+two nearest VDD bumps at (25, 25) and (75, 75) um, since the array has no
+bump north of y = 75 um. The same solver on the same placement and power,
+with the resistance of some layers set near zero, tells where the drop
+arises (run 28): with ideal M8, M9 and their vias VDD drops 0.64%, and with
+ideal M1 to M7 0.19%. The drop is the lateral spread of the current across
+the grid, which every layer carries in parallel, and the local drop from M9
+down to a cell is small.
+
+The candidates below were built on run 27's final placement and analysed
+with run 27's power (run 28). These are what-if figures, not sign-off ones.
+
+===========================================================  =======  =======
+grid                                                         VDD (%)  VSS (%)
+===========================================================  =======  =======
+release 1.3                                                  2.76     2.14
+M7 straps every 2.7 um                                       2.53
+M8 and M9 straps 2.0 um wide every 6.0 um                    2.64
+M6 straps every 2.7 um                                       2.52
+M8 and M9 2.0 um every 6.0 um, M7 every 2.7 um               2.50
+M8 and M9 2.0 um every 6.0 um, M6 every 2.7 um               2.39
+M8 and M9 2.0 um every 6.0 um, M6 and M7 every 2.7 um        2.26     1.88
+the same with M7 straps 0.8 um wide                          2.16
+===========================================================  =======  =======
+
+The grid for release 2.0 is the third from the end: M8 and M9 straps 2.0 um
+wide (the deck's widest) at a 6.0 um pitch, and M6 and M7 straps every
+2.7 um a net. It leaves 0.14% to the bar on VDD for the changes that a new
+layout brings. M8 and M9 carry power alone, so they take no signal tracks.
+M6 straps take 21% of the M6 area in place of 11%, and M7 straps 40% in
+place of 20%. M6 is the horizontal layer of the nets that cross the ring
+banks between the scoreboard and the window (decode to window, scoreboard
+to window, completion to scoreboard), since the banks block M1 to M4, and M7
+carries the pass-through bus over the ring banks beside M5. Both are judged
+at global route, and the grid is taken back to the fourth candidate if the
+route overflows. Clock buffers keep their spacing of four sites, and the
+macro grids are unchanged.
+
+17.5 Hold and the clock tree
+----------------------------
+
+SLVT cells at FF are faster than the LVT cells they replace, so hold at FF
+is the margin to watch: run 27 holds +1.4 ps in func mode at FF, with the
+flow's hold margin of 5 ps unchanged. The clock tree targets stay as section
+9 gives them (core skew 40 ps, insertion delay 350 ps, fabric skew 25 ps,
+80% of flops behind a gate). At 1.0 GHz, 30 ps of uncertainty and 40 ps of
+skew leave a core path 930 ps. The tree is built by the same script, and the
+clock report measures it at each grade's period.
+
+17.6 The 800 MHz grade on the 1.0 GHz database
+----------------------------------------------
+
+The 800 MHz grade times the same database at 1.25 ns, so every core setup
+path gains 250 ps over the 1.0 GHz figure, and hold and the port budgets are
+the same as at 1.0 GHz. Its virus run is the 800 MHz one, so its power and
+drop are those of the lower clock, on the 1.0 GHz grid. Each grade has its
+own design description, so that the bench runs all of its runs at that
+grade's core period, with the fabric clock at 1.0 ns in both.
