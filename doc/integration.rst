@@ -13,10 +13,11 @@ timing are in the fayalite_cp interface specification.
 =======
 
 The block is one flat level in ASAP7, 248.4 x 124.2 um, with twelve SRAM
-macros. Its regions and macro placement are in the Fayalite-cp plan
-(section 8). Signals are routed on M1 to M7, and M8 and M9 carry the supply
-straps only, so chip-level signals must not be routed over the block on M8
-or M9. The outline and the pins are fixed, and the pins do not move when the
+macros. It comes in two speed grades, 1.0 GHz and 800 MHz, which are timed
+on one database (section 2). Its regions and macro placement are in the
+Fayalite-cp plan (section 8). Signals are routed on M1 to M7, and M8 and M9
+carry the supply straps only, so chip-level signals must not be routed over
+the block on M8 or M9. The outline and the pins are fixed, and the pins do not move when the
 layout inside the block is redone.
 
 2 Clocks
@@ -24,23 +25,38 @@ layout inside the block is redone.
 
 The block has two clocks, listed below. They are asynchronous to each other
 and no signal crosses between them, so the chip needs no phase or frequency
-relation between them. Both SDC views declare them as asynchronous clock
+relation between them. Every SDC view declares them as asynchronous clock
 groups (``set_clock_groups -asynchronous``), in the functional and the shift
-mode.
+mode of both grades.
 
-==========  ==========  ==========  =================  ===================
-clock       functional  scan shift  uncertainty (ps)   reaches
-==========  ==========  ==========  =================  ===================
-core_clk    800 MHz     100 MHz     30 setup, 10 hold  everything else
-fab_clk     1.0 GHz     100 MHz     25 setup, 10 hold  pass-through stages
-==========  ==========  ==========  =================  ===================
+==========  =============  =============  ==========  =================  ===================
+clock       1.0 GHz grade  800 MHz grade  scan shift  uncertainty (ps)   reaches
+==========  =============  =============  ==========  =================  ===================
+core_clk    1.0 GHz        800 MHz        100 MHz     30 setup, 10 hold  everything else
+fab_clk     1.0 GHz        1.0 GHz        100 MHz     25 setup, 10 hold  pass-through stages
+==========  =============  =============  ==========  =================  ===================
+
+The grades differ in the core clock period alone. Both are timed on one
+database, which is built for 1.0 GHz and signed off at each grade's period
+under a configuration of its own, as the table below gives. Each
+configuration takes its limits from the file of the same name ending in
+``.limits.toml``. The chip uses the same views at either grade, except for
+the SDC (section 8).
+
+=======  ===============  =================================
+grade    core_clk period  sign-off configuration
+=======  ===============  =================================
+1.0 GHz  1.0 ns           ``signoff/fayalite_cp_1ghz.toml``
+800 MHz  1.25 ns          ``signoff/fayalite_cp.toml``
+=======  ===============  =================================
 
 In scan shift both clocks come from the tester with ``scan_en`` high. Each
 clock has its own tree inside the block. The port budgets of section 5 are
 taken against the clock at a register near the mean insertion delay of its
 tree, not at the clock pin. The chip's clock tree must therefore take each
 clock pin as a sink with that insertion delay (section 10), so that the
-neighbours' registers are clocked together with the block's.
+neighbours' registers are clocked together with the block's. Both grades
+share one clock tree, so the insertion delay does not depend on the grade.
 
 3 Resets
 ========
@@ -51,26 +67,28 @@ one domain leaves the other running. The minimum length of each reset is
 listed below, and the cycles in which the ports are quiet after it are given
 in the interface specification (sections 11.1 and 11.2).
 
-================  ======================  ===================================
-reset             minimum low time        effect
-================  ======================  ===================================
-``core_rst_n``    16 ``core_clk`` edges   Discards every task, tag, in-flight
-                  (20 ns at 800 MHz)      row, completion and credit, restores
-                                          the credit limits and ring bounds,
-                                          clears the scoreboard, and keeps
-                                          ``host_ready`` and every
-                                          ``ENG_done_ready`` low until the
-                                          clearing ends. The pass-through
-                                          keeps running.
-``fab_rst_n``     16 ``fab_clk`` edges    Empties the pass-through stages and
-                  (16 ns at 1.0 GHz)      holds ``fab_out_valid`` low until new
-                                          words reach it. The core keeps
-                                          running.
-================  ======================  ===================================
+================  ==========================  ===================================
+reset             minimum low time            effect
+================  ==========================  ===================================
+``core_rst_n``    16 ``core_clk`` edges       Discards every task, tag, in-flight
+                  (16 ns at 1.0 GHz, 20 ns    row, completion and credit, restores
+                  at 800 MHz)                 the credit limits and ring bounds,
+                                              clears the scoreboard, and keeps
+                                              ``host_ready`` and every
+                                              ``ENG_done_ready`` low until the
+                                              clearing ends. The pass-through
+                                              keeps running.
+``fab_rst_n``     16 ``fab_clk`` edges        Empties the pass-through stages and
+                  (16 ns at both grades)      holds ``fab_out_valid`` low until new
+                                              words reach it. The core keeps
+                                              running.
+================  ==========================  ===================================
 
 The path from each reset pin to the first stage of its synchronizer is held
-within one period of its clock (1,250 ps and 1,000 ps) by a maximum delay,
-and has no hold check, because the input is asynchronous.
+within one period of its clock by a maximum delay, and has no hold check,
+because the input is asynchronous. The bound on ``core_rst_n`` is 1,000 ps in
+the views of the 1.0 GHz grade and 1,250 ps in those of the 800 MHz grade,
+and the bound on ``fab_rst_n`` is 1,000 ps in both.
 
 4 Neighbours
 ============
@@ -135,24 +153,38 @@ neighbour's setup time. Every data port is timed with a
 ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, and with input and output
 minimum delays of 0.
 
-The budgets in the functional mode are listed below.
+The budgets in the functional mode are listed below. They are the same in
+picoseconds at both grades, so at 1.0 GHz the block keeps 250 ps less of each
+core cycle for itself and the neighbours keep what they had at 800 MHz.
 
-=============================  ========  ========  ============
-interface                      clock     period    budget
-=============================  ========  ========  ============
-host stream, response stream   core_clk  1,250 ps  560 ps
-mtx0 to mtx3 links             core_clk  1,250 ps  500 ps
-dma0, dma1, vec0, vec1 links   core_clk  1,250 ps  620 ps
-pass-through in and out        fab_clk   1,000 ps  500 ps
-scan chains of core flops      core_clk  1,250 ps  560 ps
-scan chains of fabric flops    fab_clk   1,000 ps  560 ps
-=============================  ========  ========  ============
+=============================  ========  =================  =================  ======
+interface                      clock     period at 1.0 GHz  period at 800 MHz  budget
+=============================  ========  =================  =================  ======
+host stream, response stream   core_clk  1,000 ps           1,250 ps           560 ps
+mtx0 to mtx3 links             core_clk  1,000 ps           1,250 ps           500 ps
+dma0, dma1, vec0, vec1 links   core_clk  1,000 ps           1,250 ps           620 ps
+pass-through in and out        fab_clk   1,000 ps           1,000 ps           500 ps
+scan chains of core flops      core_clk  1,000 ps           1,250 ps           560 ps
+scan chains of fabric flops    fab_clk   1,000 ps           1,000 ps           560 ps
+=============================  ========  =================  =================  ======
 
 The matrix engines sit next to the block, which is why their budget is the
 tightest. In the functional mode ``scan_en`` must be held low. In scan shift
 every data port has a budget of 3,000 ps of the 10 ns period, against the
 clock of its own domain. The SDC views name the clock of each ``scan_in`` and
 ``scan_out`` bit.
+
+Each grade has its own pair of SDC views, as the table below gives. The port
+delays are the same in all four. The views of the two grades differ in the
+core clock period and in the bound on ``core_rst_n`` (section 3), which
+follows it.
+
+=======  ===================================  ====================================
+grade    functional mode                      scan shift
+=======  ===================================  ====================================
+1.0 GHz  ``fayalite_cp_1ghz_func.sdc``        ``fayalite_cp_1ghz_shift.sdc``
+800 MHz  ``fayalite_cp_800mhz_func.sdc``      ``fayalite_cp_800mhz_shift.sdc``
+=======  ===================================  ====================================
 
 6 Pins
 ======
@@ -219,9 +251,9 @@ column          content
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. It is fed only
 from bumps on a 50 um array at (25 + 50i, 25 + 50j) um from the lower-left
 corner of the block, VDD where i + j is even and VSS where it is odd. Each
-bump is a 16 um pad on the M9 straps, wholly inside the block, and the pads
-are the supply points of the IR analysis. The 248.4 x 124.2 um outline holds
-ten sites, written by the flow to ``bumps.csv`` and listed below.
+bump is a 16 um pad on the M9 straps, wholly inside the block. The
+248.4 x 124.2 um outline holds ten sites, written by the flow to
+``bumps.csv`` and listed below. The sites and pads are those of release 1.3.
 
 =====  =====  ==========  ======
 i      j      site (um)   rail
@@ -238,50 +270,99 @@ i      j      site (um)   rail
 4      1      225, 75     VSS
 =====  =====  ==========  ======
 
+The grid inside the block is denser than in release 1.3, so that the drop
+at 1.0 GHz stays within its bar. Its straps above M5 are listed below. Each
+pitch is that of one net, and the other net lies half a pitch on.
+
+=========  ==========================================================
+layer      straps
+=========  ==========================================================
+M8, M9     2.0 um wide, every 6.0 um
+M7         every 2.7 um
+M6         every 2.7 um west of the ring banks, every 5.4 um elsewhere
+=========  ==========================================================
+
+The IR analysis feeds each rail at points along the M9 straps that each pad
+covers. The pads have not moved, but the straps under them have, so these
+feed points differ from those of release 1.3.
+
 The static drop from the supply to any cell must stay within 3% of 0.7 V
 (21 mV) per rail at 1.25 times the block's power-virus power. The block's own
 share is its drop from its bumps, which static analysis gives in proportion to
-the current, and the package and the chip grid above the bumps must hold the
-rest at the same current. Section 10 gives both, and the current, for the
-last run.
+the current. Sign-off holds it within 2.4% of 0.7 V (16.8 mV, or 21 mV at
+1.25 times the current) per rail at the virus power of each grade. The
+package and the chip grid above the bumps must hold the rest at the same
+current. The virus power and its current are higher at 1.0 GHz, so the
+drop, the current and the share left to the chip depend on the grade
+(section 10).
+
+Sign-off adds to the virus power an estimate of each SRAM macro's power with
+the macro accessed in every cycle (section 9). The energy of an access stays
+the same, so the estimates of the 1.0 GHz grade are 1.25 times those of the
+800 MHz grade, as listed below for each macro and for the twelve together.
+
+==========================  =====  ============  ============
+macro                       count  1.0 GHz (mW)  800 MHz (mW)
+==========================  =====  ============  ============
+``fakeram_256x128``         2      3.75          3.0
+``fakeregfile_128x64``      8      2.5           2.0
+``fakeregfile_64x64``       2      1.875         1.5
+all macros                  12     31.25         25.0
+==========================  =====  ============  ============
 
 8 Views
 =======
 
 ``make views`` writes the views of the final database into ``build/views``,
 and ``make handoff`` runs it and collects the hand-off into
-``build/handoff``. The Liberty models are written without the port drivers,
-which the timing model would otherwise count into every arc. The SDC views
-are written by the layout tool from the project's constraints, with every
+``build/handoff``. Both grades are one database, so the layout, the netlist,
+the Liberty models and the parasitics are one set. The Liberty models hold at
+both grades, because their arcs do not depend on the clock period. They are
+written without the port drivers, which the timing model would otherwise
+count into every arc. The SDC views are written by the layout tool from the
+project's constraints, one for each grade and mode (section 5), with every
 port delay resolved against its reference register, so they need none of the
-helpers that the source constraints call. The hand-off folder contains the
-files below.
+helpers that the source constraints call. Timing, power and IR come from
+each grade's own sign-off run, in a folder named after the grade (``1ghz``
+or ``800mhz``). The hand-off folder contains the files below.
 
-=========================  ======================================================
-entry                      content
-=========================  ======================================================
-``layout``                 GDS, abstract LEF, bump sites
-``netlist``                Verilog netlist without tap, fill and decap cells
-``liberty``                timing models at SS, TT and FF
-``parasitics``             SPEF at SS, TT and FF, from the sign-off run
-``constraints``            SDC of the functional and the shift mode
-``power``                  activity of the power-virus run and its summary
-``timing``                 worst paths, limit reports and slack table of both
-                           modes at every corner, from the sign-off run, and a
-                           table of the worst setup and hold slack
-``ir``                     voltage and current of both rails with their logs,
-                           and the IR maps of the grid before and after its
-                           last change
-``pins``                   pin order of each edge (section 6.2)
-``signoff_report.json``    report of the sign-off run
-``MANIFEST``               sign-off verdict, checksum of the final DEF against
-                           the signed-off one, and the size and SHA-256 of
-                           every file
-=========================  ======================================================
+===============================  ================================================
+entry                            content
+===============================  ================================================
+``layout``                       GDS, abstract LEF, bump sites
+``netlist``                      Verilog netlist without tap, fill and decap
+                                 cells
+``liberty``                      timing models at SS, TT and FF, for both
+                                 grades
+``parasitics``                   SPEF at SS, TT and FF of the one database
+``constraints``                  the four SDC views of section 5
+``power``                        activity of each grade's power-virus run, its
+                                 summary and the split of the SRAM power
+                                 (``macro_power.rst``), in ``power/1ghz`` and
+                                 ``power/800mhz``
+``timing``                       worst paths, limit reports and slack table of
+                                 both modes at every corner, from each grade's
+                                 sign-off run, in ``timing/1ghz`` and
+                                 ``timing/800mhz``, and a table of the worst
+                                 setup and hold slack of both grades
+                                 (``timing/summary.tsv``)
+``ir``                           voltage and current of both rails with their
+                                 logs, and the IR maps of the grid before and
+                                 after its last change (``ir_before_1ghz.png``
+                                 and ``ir_after_1ghz.png``, and the same for
+                                 ``800mhz``), in ``ir/1ghz`` and ``ir/800mhz``
+``pins``                         pin order of each edge (section 6.2)
+``signoff_report_1ghz.json``     report of the 1.0 GHz sign-off run
+``signoff_report_800mhz.json``   report of the 800 MHz sign-off run
+``MANIFEST``                     verdict of both sign-off runs, checksum of the
+                                 final DEF against each signed-off one, and the
+                                 size and SHA-256 of every file
+===============================  ================================================
 
-The target stops if a file is missing, if an SDC view lacks the clock groups
-of section 2, or if the pin order files differ from the final DEF. It takes
-the sign-off run as it stands and records its verdict in the manifest.
+The target stops if a file is missing, if one of the four SDC views lacks the
+clock groups of section 2, or if the pin order files differ from the final
+DEF. It takes both sign-off runs as they stand and records their verdicts in
+the manifest.
 
 9 Estimates
 ===========
@@ -294,11 +375,11 @@ therefore estimates.
 The SRAM power that sign-off counts is the sum of two parts: the power of
 each macro's Liberty view at the simulated activity, which is mostly the
 internal power of its clock pins in the cycles in which each port is enabled,
-and the specification's estimate for the macro accessed in every cycle, which
-sign-off adds on top. The estimates already cover the access power, so the
-SRAM power and the IR drop are pessimistic by the Liberty part. The split of
-the release run is given in section 10 and in ``power/macro_power.rst`` of
-the hand-off.
+and the grade's estimate for the macro accessed in every cycle (section 7),
+which sign-off adds on top. The estimates already cover the access power, so
+the SRAM power and the IR drop are pessimistic by the Liberty part. The split
+of each grade is given in ``power/1ghz/macro_power.rst`` and
+``power/800mhz/macro_power.rst`` of the hand-off.
 
 The kit has one set of extraction rules, so the three SPEF files are the
 same and the corners differ in their cell libraries only. The Liberty views
@@ -307,53 +388,33 @@ are timed on the layout tool's own extraction, not on the sign-off SPEF.
 10 Figures
 ==========
 
-The figures below come from the release 1.2 sign-off, run 22 (commit
-97a3bb5).
+The measured figures of release 2.0, among them slack, clock insertion delay,
+virus power, drop and current, are given for each grade in the table of
+targets and results of the README (section 2). The hand-off holds them in
+each grade's sign-off report and in its timing and IR files (section 8).
 
-==========================================  ===========================  ====
-figure                                      value                        run
-==========================================  ===========================  ====
-sign-off verdict                            ``SIGNOFF PASS``             22
-worst setup slack, func, SS / TT / FF       +101.3 / +298.4 / +315.6 ps  22
-worst hold slack, func, SS / TT / FF        +13.2 / +6.3 / +1.3 ps       22
-worst setup slack, shift, SS / TT / FF      +938.9 / +959.3 / +968.9 ps  22
-worst hold slack, shift, SS / TT / FF       +13.2 / +6.3 / +1.4 ps       22
-fab_clk setup slack, func, SS               +266.7 ps                    22
-mean core_clk insertion, SS / TT / FF       296.8 / 224.8 / 185.1 ps     22
-mean fab_clk insertion, SS / TT / FF        181.2 / 133.4 / 107.6 ps     22
-port register skew to the mean, SS          19.0 ps, worst of both       22
-power-virus power, TT                       102.29 mW, 74.66 of it SRAM  22
-SRAM power, Liberty part and estimate       49.66 + 25.00 mW             22
-sustained power, TT                         85.32 mW, 61.58 of it SRAM   22
-VDD drop, at virus power                    15.7 mV (2.247%)             22
-VDD drop, at 1.25 times                     19.7 mV (2.81%)              22
-VDD left to the package and chip grid       1.3 mV (0.19%)               22
-VSS drop, at virus power                    14.3 mV (2.036%)             22
-VSS drop, at 1.25 times                     17.8 mV (2.55%)              22
-VSS left to the package and chip grid       3.2 mV (0.45%)               22
-current a rail at 1.25 times virus power    183 mA, 37 mA a bump         22
-==========================================  ===========================  ====
-
-The block takes most of the IR budget, so the package and chip grid above its
-bumps can drop only 1.3 mV on VDD and 3.2 mV on VSS at 183 mA. Either the
-chip's feed over the block must be close to ideal, or the block's share must
-be agreed anew; a VDD bump in the north-west of the block would lower its
-own drop most (run 19).
+The package and the chip grid above the block's bumps may drop only what the
+block leaves of the 3% at 1.25 times the virus power, at the current of the
+grade in use. On release 1.3's grid the drop was worst in the north-west
+scoreboard rows at both clocks (Fayalite-cp plan, section 17.4), and no bump
+lies north of y = 75 um. A VDD bump in the north-west of the block would
+lower the block's own drop most (run 19).
 
 11 Open items
 =============
 
-The items below stay open at release 1.2. They are kept, with their figures,
-beside the sign-off configuration.
+The items below were open at release 1.3. They are kept, with their figures,
+beside the sign-off configurations, and the README gives their state and
+figures for the current release (section 1).
 
 ======================  ======================================================
 item                    state
 ======================  ======================================================
 virus lanes             Both wake lanes cannot be busy in every cycle at one
-                        dispatch a cycle. The virus pairs its completions and
-                        has two in 50.0% of its cycles, against a bound of
-                        50.2%, and holds 21 of the 24 window entries valid,
-                        the most that one grant a cycle leaves.
+                        dispatch a cycle. The virus pairs its completions,
+                        which can come two at a time in at most 50.2% of its
+                        cycles, and it holds 21 of the 24 window entries
+                        valid, the most that one grant a cycle leaves.
 gate enable mutant      One control mutant, of a clock-gate enable in
                         scoreboard bank 7, survives. A proof on the whole RTL
                         (``make proof``) shows that the state in which it
@@ -361,13 +422,11 @@ gate enable mutant      One control mutant, of a clock-gate enable in
 SRAM gate mutants       Mutants of the SRAM clock gates that only clock an
                         idle macro pass the bench. They change power, not
                         function.
-polarity inverters      7,984 inverters restore a flop's output polarity,
-                        against a target of half of run 21's 7,884.
-placed instances        86,971, against a target of 81,400.
-sustained cell power    23.74 mW, against a target of 21.9 mW. The whole
-                        sustained power, 85.32 mW, meets its target.
-VDD drop                Above the 2.2% aim, below the 2.4% limit, in the
-                        north-west scoreboard rows (section 7).
+polarity inverters      The inverters that restore a flop's output polarity
+                        stay above the target of half of run 21's 7,884.
+placed instances        Above the target of 81,400.
+sustained cell power    Above the target of 21.9 mW, while the whole
+                        sustained power meets its target.
 ======================  ======================================================
 
 12 Release 1.3
@@ -380,18 +439,17 @@ them, because such a packet is now answered with a configuration error and
 changes nothing.
 
 The change was made as an ECO on release 1.2's routed database, so nothing
-changes at the boundary. The ports, pin shapes, pin order, outline, bump
-sites, supply grid on M8 and M9 and the clock tree are those of release 1.2,
-which the ECO's sign-off checks against release 1.2's DEF. The abstract LEF
+changed at the boundary. The ports, pin shapes, pin order, outline, bump
+sites, supply grid on M8 and M9 and the clock tree were those of release 1.2,
+which the ECO's sign-off checked against release 1.2's DEF. The abstract LEF
 and the pin order files are therefore unchanged. The netlist, the GDS, the
 SPEF, the Liberty views and the timing reports are new: the ECO added 102
-cells, removed 60, moved none and routed 408 nets again. ``make handoff``
-collects the views and the sign-off reports of the ECO database, and its
-manifest names that database's DEF.
+cells, removed 60, moved none and routed 408 nets again. The hand-off of
+release 1.3 held the views and the sign-off reports of the ECO database, and
+its manifest named that database's DEF.
 
 The main figures of the release 1.3 sign-off (run 25) are listed below
-against those of release 1.2 (run 24). The figures of section 10 come from
-run 22, an earlier build of release 1.2.
+against those of release 1.2 (run 24).
 
 ==========================================  ============  ============
 figure                                      run 24        run 25
@@ -404,3 +462,21 @@ power-virus power, TT                       102.21 mW     102.23 mW
 VDD drop, at virus power                    2.261%        2.261%
 port register skew to the mean, SS          18.3 ps       18.3 ps
 ==========================================  ============  ============
+
+13 Release 2.0
+==============
+
+Release 2.0 adds the 1.0 GHz grade beside the 800 MHz one (section 2). Both
+are built from one new database, so the GDS, netlist, Liberty views, SPEF and
+timing reports are new.
+
+Nothing changes at the pins. The outline, ports, pin shapes and layers, and
+with them the abstract LEF, the pin order files and the bump sites, are those
+of release 1.3. The constraints now come as one SDC view for each grade and
+mode in place of one for each mode, and chip-level timing reads the pair of
+the grade in use (section 5).
+
+The rule that refuses configuration packets whose reserved bits are not 0,
+made as an ECO in release 1.3, is part of the base design from release 2.0 on.
+The rule itself is unchanged (interface specification, section 6), so host
+software sees the behaviour of release 1.3.

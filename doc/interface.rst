@@ -18,7 +18,11 @@ at an edge where valid and ready are both high, except on the response stream
 one" is modulo 256.
 
 Every port is registered at the boundary. Inputs go straight into a flip-flop
-and outputs come straight from one.
+and outputs come straight from one, with one exception. ``host_ready`` and
+every ``ENG_done_ready`` pass a gate after their output register, which the
+output flop of the core reset synchronizer drives. The gate holds them low
+while the core logic is in reset, because no port may accept a transfer while
+the logic behind it is in reset (section 11.1).
 
 2 Ports
 =======
@@ -30,7 +34,7 @@ the eight engines, which are numbered as follows: 0 ``dma0``, 1 ``dma1``,
 ==========================  =====  ===  ========  ==============================
 port                        width  dir  clock     function
 ==========================  =====  ===  ========  ==============================
-``core_clk``                1      in   --        core clock, 800 MHz
+``core_clk``                1      in   --        core clock, by speed grade
 ``core_rst_n``              1      in   async     core reset, active low
 ``fab_clk``                 1      in   --        fabric clock, 1.0 GHz
 ``fab_rst_n``               1      in   async     fabric reset, active low
@@ -54,6 +58,17 @@ port                        width  dir  clock     function
 ``scan_in``                 16     in   --        scan chain inputs
 ``scan_out``                16     out  --        scan chain outputs
 ==========================  =====  ===  ========  ==============================
+
+The block is built in two speed grades, which differ in the core clock period
+alone, as the table below gives. The rules of this specification are given
+in clock edges and hold at both grades.
+
+=======  ===============  ===============
+grade    core_clk period  fab_clk period
+=======  ===============  ===============
+1.0 GHz  1.0 ns           1.0 ns
+800 MHz  1.25 ns          1.0 ns
+=======  ===============  ===============
 
 In functional operation ``scan_en`` is 0. ``scan_in`` is not used in
 functional operation, and ``scan_out`` is driven by the scan chains once they
