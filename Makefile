@@ -22,7 +22,7 @@ MACROS    := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
 # Core clock period in ps that the database is built for. Each speed grade's
 # sign-off times it at that grade's own period.
-CORE_PERIOD            := 1250
+CORE_PERIOD            := 1000
 
 CORE_UTILIZATION       := 0.52
 CORE_MARGIN            := 2.16

@@ -38,20 +38,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Straps of one net repeat every pitch, the other net half a pitch on. On M8
-# and M9 the pitch puts two or three straps of each net under every 16 um
-# bump, and the straps are as wide as the deck's 1 um spacing between wide
-# straps allows. M7 straps repeat every 5.4 um, which halved the steps down
-# from M8 that a cell's current takes sideways.
-set wide [expr {$planned ? 1.6 : 1.7}]
-set m7_pitch [expr {$planned ? 10.8 : 5.4}]
+# and M9 the straps are 2 um wide, the deck's widest, with its 1 um spacing
+# between wide straps, and the 6 um pitch puts two or three straps of each
+# net under every 16 um bump.
+#
+# The drop at 1.0 GHz comes from the current that crosses 60 to 75 um of
+# grid from the nearest VDD bumps to the north-west scoreboard rows. Every
+# layer carries part of it, so M7 straps repeat every 2.7 um, and VDD straps
+# on M6 as well west of the ring banks (below).
+set wide      [expr {$planned ? 1.6 : 2.0}]
+set top_pitch [expr {$planned ? 5.4 : 6.0}]
+set m6_pitch  5.4
+set m7_pitch  [expr {$planned ? 10.8 : 2.7}]
+proc strap_spacing {pitch width} {
+    format %.3f [expr {$pitch / 2 - $width}]
+}
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [format %.3f [expr {$m7_pitch / 2 - 0.544}]] -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $wide -spacing [format %.3f [expr {2.7 - $wide}]] -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $wide -spacing [format %.3f [expr {2.7 - $wide}]] -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [strap_spacing $m6_pitch 0.288] -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [strap_spacing $m7_pitch 0.544] -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $wide -spacing [strap_spacing $top_pitch $wide] -pitch $top_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $wide -spacing [strap_spacing $top_pitch $wide] -pitch $top_pitch -offset 1.0
 
 # Cut pitches above M6 keep the via arrays apart by the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -92,6 +101,60 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# West M6 straps
+# ------------------------------------------------------------------------------
+
+# West of the ring banks every VDD strap on M6 gets a twin 1.35 um to the
+# south, with twins of its vias to M5 and M7, so that VDD straps there repeat
+# every 2.7 um. M6 is the only horizontal layer beside M8 that carries the
+# current west to the scoreboard, and it does more for the drop than M7. VSS
+# stays within the bar without twins, and twins of both nets left 99 router
+# faults over the scoreboard banks, where M6 reaches the banks' pins. Over
+# the ring banks M6 is the only horizontal signal layer, so the twins stop
+# 2 um short of the westmost ring bank.
+if {!$planned} {
+    set units [$block getDbUnitsPerMicron]
+    set shift [expr {round(1.35 * $units)}]
+    set west_limit [[$block getBBox] xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+            set west_limit [expr {min($west_limit, [[$inst getBBox] xMin] - 2 * $units)}]
+        }
+    }
+    set core_ly [[$block getCoreArea] yMin]
+    set twins 0
+    foreach swire [[$block findNet VDD] getSWires] {
+        set rows {}
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set pair "[[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+                if {$pair in {{M5 M6} {M6 M7}} && [$box xMax] <= $west_limit} {
+                    lappend vias [list $via {*}[$box getViaXY]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY] && [$box xMin] < $west_limit
+                      && [$box yMin] - $shift >= $core_ly} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $shift}] \
+                    [expr {min([$box xMax], $west_limit)}] [expr {[$box yMax] - $shift}] STRIPE
+                dict set rows [expr {([$box yMin] + [$box yMax]) / 2}] 1
+                incr twins
+            }
+        }
+        foreach entry $vias {
+            lassign $entry via x y
+            if {[dict exists $rows $y]} {
+                odb::dbSBox_create $swire $via $x [expr {$y - $shift}] STRIPE
+            }
+        }
+    }
+    puts [format "Grid: %d VDD twin straps on M6 west of x %.1f um" $twins [expr {$west_limit / double($units)}]]
+}
 
 # ------------------------------------------------------------------------------
 # Bumps
