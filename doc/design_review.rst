@@ -763,3 +763,126 @@ is the ECO's sign-off.
        acknowledgement in place of the error fails the run (seen on release
        1.2's RTL), and the single-bit cases probe the state.
      - the planted fault ``reserved_gaps`` in run 25's faults check
+
+8 Review of the speed-grade plan
+================================
+
+The plan of the 1.0 GHz grade (plan, section 17) was read against the
+requirements, the interface specification and the rest of the plan by a
+reviewer who had no part in it, before the grid was routed. The cases
+worked through were the select loop and the scoreboard path at 1.0 ns, the
+denser straps against the critical nets, hold at FF, the drop at the scaled
+power, the 800 MHz grade on the 1.0 GHz database, and both clocks at 1.0 ns
+in the bench. The findings are listed below. Finding E6 of section 7 stays
+as it is, because the bench is locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Section 17.4 named the chosen grid as the third row from the end of
+       its table, which is the 2.39% row, while its text described the
+       2.26% row. Its fallback for an overflow, the fourth candidate,
+       drops 2.50% or 2.52% and misses the bar, and every candidate that
+       keeps M6 as it was misses it too.
+     - The full-core M6 grid was routed and left 237 router faults over
+       the ring banks (run 29). Section 17.4 now gives the grid as built,
+       with VDD twins on M6 west of the ring banks alone (what-if 2.30%
+       VDD, 2.13% VSS), and the routed alternatives with both rails.
+     - runs 29 to 31; sign-off IR at both grades (runs 32 and 33)
+   * - S2
+     - high
+     - Logic between the facing scoreboard banks reaches their pins over
+       the banks on M6. Denser M6 straps there cut the free M6 tracks by
+       about a sixth where the read-modify-write class has the least slack.
+     - Seen: twins of both nets west of the ring banks left 99 router
+       faults over scoreboard bank 2 (run 30), and 39 when kept clear of the
+       banks (run 30b). With VDD twins alone the route has no overflow and
+       no fault (run 31).
+     - run 31; slack by class of the sign-off run at 1.0 GHz
+   * - S3
+     - medium
+     - The read-modify-write path reads and writes a scoreboard bank in one
+       cycle on the macro's typical-only view with its 10% derate. A macro
+       16% slower than typical at SS would take the path below +60 ps.
+     - Section 17.2 marks every figure through a macro as an estimate, as
+       section 5 does. No timing with a heavier macro derate was run.
+     - not run
+   * - S4
+     - medium
+     - Section 17 did not say whether the release margins of section 15.5
+       (VDD at most 2.30%, setup +60 ps at the SRAM write data) hold, and
+       the chosen grid leaves 0.04% to the first.
+     - Section 17.4 states that release 2.0 is held to the limits, and that
+       the aims of section 15.5 are reported for both grades but not held
+       at 1.0 GHz. The setup margin of the repairs stays 40 ps.
+     - run record of release 2.0
+   * - S5
+     - medium
+     - M7 straps every 2.7 um block 47% of the M7 tracks, not 40% of the
+       area, and the window's tag and source-id nets need M7. A route that
+       fits can still be slow.
+     - The grid is judged by the routed slack of each class as well as by
+       overflow (``scripts/slack_classes.py`` on the sign-off run).
+     - slack by class at 1.0 GHz in the run record
+   * - S6
+     - medium
+     - Only one M8 and M9 candidate was tried before M6 and M7 tracks were
+       spent.
+     - None. Straps 2.0 um wide with 1.0 um between them are the most metal
+       that the deck allows on M8 and M9 (2 um at most, and 1 um of spacing
+       beside an edge of 1 um or longer), so a finer pitch carries less.
+       Via arrays already fill every crossing. The ideal case was not split
+       into metal and vias.
+     - not run
+   * - S7
+     - medium
+     - With release 1.3's change in the base RTL, make would still apply
+       its ECO patches to a copy and build the ECO level from release 1.2's
+       database.
+     - The ECO's patches and configurations left the project when the
+       change was folded in. make signoff builds the one database and signs
+       it off at both grades, and section 17 says so.
+     - make signoff from a clean clone (release run)
+   * - S8
+     - medium
+     - Every figure of section 17.2 came from run 27, on release 1.3's grid,
+       and the 2.26% was a what-if on that placement.
+     - Runs 29 to 31 build the chosen grids. The release is judged by the
+       sign-off of run 31's database at both grades.
+     - runs 32 and 33
+   * - S9
+     - low
+     - The class totals of section 17.1 add to -70.49 ns, not -70.0 ns, and
+       the table of run 27 leaves out the others class. Hold was given at
+       two corners only.
+     - Section 17 corrected. The run record gives hold at every corner in
+       both modes.
+     - run record of release 2.0
+   * - S10
+     - low
+     - The interface specification gave the core clock as 800 MHz only,
+       sections 5 and 6.1 of the plan give their budgets at 1.25 ns, and no
+       SDC view or sustained power run was planned for 1.0 GHz.
+     - The interface specification and the integration notes give both
+       grades. Section 17.6 gives the 1.0 ns budgets. make views writes one
+       SDC for each grade and mode, and make signoff runs the sustained
+       power at each grade.
+     - make handoff; power margin of each grade
+   * - S11
+     - low
+     - ``host_ready`` and every ``ENG_done_ready`` pass a gate driven by the
+       core reset synchronizer after their output register, which the
+       interface specification did not state, and at 1.0 GHz a DMA or
+       vector output has 350 ps for that path.
+     - Interface specification section 1 states the gate and its reason.
+       The path meets its budget at 1.0 GHz (ports class +81.4 ps in run
+       27).
+     - port budgets in the sign-off at 1.0 GHz

@@ -1333,14 +1333,17 @@ differ from the specification's in the core period alone and in the SRAM
 power estimates, which scale by 1.25 (3.75, 2.5 and 1.875 mW), because the
 energy of an access stays. The port budgets stay in the same picoseconds.
 Release 1.3's reserved-bit change is part of the base RTL from this release
-on.
+on, and its ECO patches and configurations have left the project, so make
+builds the one database and signs it off at both grades. Figures of paths
+through a macro rest on its typical-only view with the 10% derate of section
+5, and are estimates.
 
 17.1 Release 1.3 at 1.0 ns
 --------------------------
 
 Release 1.3's database, timed at 1.0 ns by the sign-off command (run 26),
-misses setup at SS by 123.0 ps, with 1,991 failing endpoints and -70.0 ns in
-all. Hold does not depend on the period. The failing endpoints are grouped
+misses setup at SS by 123.0 ps, with 1,991 failing endpoints and -70.49 ns
+in all (-70.04 ns at the registers and -0.45 ns at the outputs). Hold does not depend on the period. The failing endpoints are grouped
 below by the units of their start and end (``scripts/slack_classes.py``,
 func mode at SS).
 
@@ -1391,10 +1394,11 @@ select loop                        -71.0         +102.7
 wake comparators                   -74.4         +110.2
 completion to scoreboard updates   -82.9         +125.9
 payload read to dispatch           --            +171.3
+others                             -102.2        +135.3
 =================================  ============  ============
 
-Setup at SS is +76.8 ps, hold at FF +1.4 ps in func mode and +10.6 ps at SS
-in shift mode, and the slack and electrical checks pass. The flow counts
+Setup at SS is +76.8 ps and hold +1.4 ps in func mode at FF (+7.1 ps at TT,
++10.6 ps at SS), and the slack and electrical checks pass. The flow counts
 88,076 placed instances, of which 11.0% are SLVT. Every class meets 1.0 ns
 with the first lever, so no RTL change, bound, skew or macro move is made
 for timing. The select loop stays one cycle, and the pipeline of section 6
@@ -1440,18 +1444,41 @@ M8 and M9 2.0 um every 6.0 um, M6 and M7 every 2.7 um        2.26     1.88
 the same with M7 straps 0.8 um wide                          2.16
 ===========================================================  =======  =======
 
-The grid for release 2.0 is the third from the end: M8 and M9 straps 2.0 um
-wide (the deck's widest) at a 6.0 um pitch, and M6 and M7 straps every
-2.7 um a net. It leaves 0.14% to the bar on VDD for the changes that a new
-layout brings. M8 and M9 carry power alone, so they take no signal tracks.
-M6 straps take 21% of the M6 area in place of 11%, and M7 straps 40% in
-place of 20%. M6 is the horizontal layer of the nets that cross the ring
-banks between the scoreboard and the window (decode to window, scoreboard
-to window, completion to scoreboard), since the banks block M1 to M4, and M7
-carries the pass-through bus over the ring banks beside M5. Both are judged
-at global route, and the grid is taken back to the fourth candidate if the
-route overflows. Clock buffers keep their spacing of four sites, and the
-macro grids are unchanged.
+The chosen candidate was the second from the end, with M6 straps every
+2.7 um over the whole core. Routed, it left 237 router faults on M6 over the
+ring banks (run 29), where M6 is the only horizontal signal layer. M6 straps
+every 2.7 um west of the ring banks alone, as twins of both nets 1.35 um to
+the south, left 99 faults over the scoreboard banks (run 30), where the
+logic between facing banks reaches their pins on M6, and 39 with the twins
+kept clear of the banks (run 30b, what-if 2.47% VDD). VSS meets the bar
+without twins, so the grid for release 2.0 gives twins to the VDD straps
+alone. It routes with no overflow and no router fault (run 31).
+
+The grid as built, and the alternatives that were routed, are listed below
+with their what-if figures on run 27's placement and power.
+
+============================================================  =======  =======  =============
+grid                                                          VDD (%)  VSS (%)  router faults
+============================================================  =======  =======  =============
+release 1.3                                                   2.76     2.14     0 (run 27)
+M8 and M9 2.0 um every 6.0 um, M6 and M7 every 2.7 um         2.26     1.88     237 (run 29)
+the same, M6 every 2.7 um west of the ring banks alone        2.30     1.98     99 (run 30)
+the same, M6 twins kept clear of the scoreboard banks         2.47     2.06     39 (run 30b)
+the same, M6 twins of VDD alone (release 2.0)                 2.30     2.13     0 (run 31)
+============================================================  =======  =======  =============
+
+M8 and M9 carry power alone, so they take no signal tracks. The M8 and M9
+straps are as wide as the deck allows (2 um) with its 1 um spacing between
+long edges, so no finer pitch carries more metal. M7 straps take 40% of the
+M7 area in place of 20%, and block 47% of its tracks. The VDD twins add M6
+straps over the west 84 um of the die. The grid is judged by the routed slack
+of each class as well as by overflow. Clock buffers keep their spacing of
+four sites, and the macro grids are unchanged.
+
+Release 2.0 is held to the limits of both grades. The aims of section 15.5
+(VDD at most 2.30%, +60 ps of setup at the SRAM write data) are reported for
+both grades but not held at 1.0 GHz, where the VDD aim leaves no room, and
+the setup margin of the flow's repairs stays 40 ps.
 
 17.5 Hold and the clock tree
 ----------------------------
@@ -1467,8 +1494,11 @@ clock report measures it at each grade's period.
 17.6 The 800 MHz grade on the 1.0 GHz database
 ----------------------------------------------
 
-The 800 MHz grade times the same database at 1.25 ns, so every core setup
-path gains 250 ps over the 1.0 GHz figure, and hold and the port budgets are
+The budgets of sections 5 and 6.1 are given at 1.25 ns. At 1.0 ns a path
+after a macro read has 730 ps in place of 980 ps, and one ahead of a macro
+write 915 ps in place of 1,165 ps. The 800 MHz grade times the same
+database at 1.25 ns, so every core setup path gains 250 ps over the 1.0 GHz
+figure, and hold and the port budgets are
 the same as at 1.0 GHz. Its virus run is the 800 MHz one, so its power and
 drop are those of the lower clock, on the 1.0 GHz grid. Each grade has its
 own design description, so that the bench runs all of its runs at that
