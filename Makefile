@@ -26,6 +26,9 @@ CORE_PERIOD            := 1000
 
 CORE_UTILIZATION       := 0.52
 CORE_MARGIN            := 2.16
+
+# Die height of the outline frozen at RTL freeze, 248.4 x 124.2 um
+DIE_HEIGHT             := 124.2
 PLACE_DENSITY          := uniform
 SCAN_CORE_CHAINS       := 15
 SCAN_FABRIC_CHAINS     := 1
@@ -64,6 +67,7 @@ export SDC_FILE         := constraints/func.sdc
 export CORE_PERIOD
 export CORE_UTILIZATION
 export CORE_MARGIN
+export DIE_HEIGHT
 export PLACE_DENSITY
 export SCAN_CORE_CHAINS
 export SCAN_FABRIC_CHAINS
@@ -106,7 +110,7 @@ ECO_INPUTS       = $(BUILD)/5_route.def $(FLOW_COMMON) flow/eco.tcl $(wildcard $
 $(BUILD)/synth.sum: FORCE
 	$(call checksum,$(SYNTH_INPUTS),$(WINDOW_DEPTH) $(SYNTH_EFFORT) $(CORE_PERIOD))
 $(BUILD)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call checksum,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_MARGIN) $(CORE_PERIOD))
+	$(call checksum,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_MARGIN) $(DIE_HEIGHT) $(CORE_PERIOD))
 $(BUILD)/pins.sum: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call checksum,$(PINS_INPUTS),)
 $(BUILD)/pdn.sum: $(BUILD)/2_2_pins.odb FORCE

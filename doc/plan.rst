@@ -1381,7 +1381,12 @@ cannot meet 1.0 ns with these.
 
 Run 27 is the flow of release 1.3, unchanged but for the core period of
 1.0 ns. Synthesis estimated a miss of 41 ps, and the layout repairs closed
-it. The sign-off command times the routed database (slack, clock and
+it. Its netlist has 0.5% more cell area, and the floorplan script, which
+derived the die from the cell area at 52% utilization, rounded it to
+249.48 x 124.74 um. Runs 27 to 31 were built on that outline, so their
+figures are those of a die 0.9% larger. The script now keeps the frozen
+248.4 x 124.2 um (starting utilization 52.3%), and the release database is
+built on it. The sign-off command times the routed database (slack, clock and
 electrical checks) with the worst class figures below.
 
 =================================  ============  ============

@@ -49,6 +49,16 @@ if {$height < $least_height} {
 # Height on whole pairs of rows, width on whole sites.
 set row_pitch [expr {2 * $plan(row_height)}]
 set height [expr {round($height / $row_pitch) * $row_pitch}]
+
+# The outline was frozen at RTL freeze. A later synthesis moves the cell area
+# by a fraction of a percent, which can move the height above by a pair of
+# rows (the 1.0 GHz netlist gave 124.74 um), so the die takes the frozen
+# height, and the starting utilization is reported against it.
+if {abs($height - $::env(DIE_HEIGHT)) > 1e-6} {
+    puts [format "Floorplan: the cell area gives a die height of %.2f um, the frozen outline's %.2f um is kept" \
+        $height $::env(DIE_HEIGHT)]
+}
+set height $::env(DIE_HEIGHT)
 set width  [expr {2.0 * $height}]
 
 initialize_floorplan -site asap7sc7p5t \
