@@ -796,7 +796,7 @@ as it is, because the bench is locked.
        the ring banks (run 29). Section 17.4 now gives the grid as built,
        with VDD twins on M6 west of the ring banks alone (what-if 2.30%
        VDD, 2.13% VSS), and the routed alternatives with both rails.
-     - runs 29 to 31; sign-off IR at both grades (runs 32 and 33)
+     - runs 29 to 32; sign-off IR at both grades (runs 33 and 34)
    * - S2
      - high
      - Logic between the facing scoreboard banks reaches their pins over
@@ -856,8 +856,9 @@ as it is, because the bench is locked.
      - Every figure of section 17.2 came from run 27, on release 1.3's grid,
        and the 2.26% was a what-if on that placement.
      - Runs 29 to 31 build the chosen grids. The release is judged by the
-       sign-off of run 31's database at both grades.
-     - runs 32 and 33
+       sign-off of the release database (run 32, the same flow on the frozen
+       outline) at both grades.
+     - runs 33 and 34
    * - S9
      - low
      - The class totals of section 17.1 add to -70.49 ns, not -70.0 ns, and

@@ -79,16 +79,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # them a scoreboard bank's point of current lay 7 mV below its other pins,
 # and with them over the scoreboard banks alone a payload bank became the
 # worst point of VSS. The ring banks keep the core's M5, whose tracks the
-# pass-through bus needs. Over the register-file banks M7 straps also stand
-# twice as dense, since VDD in the north-west scoreboard rows, 50 um and more
-# from a VDD bump, drew its current up the long straps and dropped 2.26% of
-# the supply there. The banks leave the window's tracks alone.
+# pass-through bus needs. The core's M7 straps cross the banks at the same
+# 2.7 um as the macro grid's once did. Both on one die, they stood out of
+# step at the banks' halos, where a core via on M7 met a bank's strap of the
+# other net (3 router shorts at scoreboard bank 3).
 if {!$planned} {
     define_pdn_grid -name register_banks -voltage_domains CORE -macro \
         -cells {fakeregfile_128x64 fakeregfile_64x64} \
         -orient {R0 MY MX R180} -halo [list $plan(halo) $plan(halo) $plan(halo) $plan(halo)]
     add_pdn_stripe -grid register_banks -layer M5 -width 0.12  -spacing 0.555 -pitch 1.35 -offset 0.3
-    add_pdn_stripe -grid register_banks -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7  -offset 1.0
     add_pdn_connect -grid register_banks -layers {M4 M5}
     add_pdn_connect -grid register_banks -layers {M5 M6}
     add_pdn_connect -grid register_banks -layers {M6 M7} -cut_pitch {0.078 0.078}
