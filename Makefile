@@ -189,6 +189,10 @@ PYTHON_EXE ?= python3
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@
 
+# The picture in the README
+doc/layout.png: $(BUILD)/6_final.gds flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@
+
 # The physical session extracts the SPEF that the others read, each corner's
 # Liberty view gets a session of its own, and each speed grade its own SDC.
 views: $(BUILD)/6_final.gds

@@ -470,10 +470,11 @@ to 50% during placement, because the nets between the scoreboard and window
 regions pass the ring banks there, and the corridor placed at 42.5% in
 run 16.
 
-Global placement holds the link regions to 46% and the window region to 55%
+Global placement holds the link regions to 46% and the window region to 54%
 of the plan's measure, because the port buffers and repair add about 12
 points to the link regions after it. With 48% the RVT BUFx4 port buffers
-took the east links to 60.4%. The gaps between the backs of scoreboard banks
+took the east links to 60.4%, and with 55% the 1.0 GHz netlist took the
+window region to 60.1%. The gaps between the backs of scoreboard banks
 1 and 2 (and 5 and 6) are held to 50%, because logic there reaches the bank
 pins only over the banks, where M6 is the one horizontal layer, and the global
 route ran a track over at the banks' edges.

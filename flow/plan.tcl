@@ -22,7 +22,7 @@ array set plan {
     scan_stripe     5.0
     scan_balance    1.10
     link_fill       0.46
-    window_fill     0.55
+    window_fill     0.54
     channel_fill    0.50
     back_fill       0.50
     region_low      0.50
