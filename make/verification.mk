@@ -99,7 +99,7 @@ START_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_LOG      ?= $(BUILD)/3_place.log
 OWN_CHECKS    := build/own_checks
 
-.PHONY: scan-sim xsim polarity-inverters instance-classes figures power-virus power-sustained power-margin
+.PHONY: scan-sim xsim polarity-inverters instance-classes vt-regions figures power-virus power-sustained power-margin
 
 scan-sim: $(NETLIST)
 	NETLIST_SIM="$(NETLIST_SIM)" tclsh scripts/scan_shift_sim.tcl $(NETLIST) $(SCAN_LOG) $(OWN_CHECKS)/scan_sim
@@ -114,6 +114,12 @@ POLARITY_MAX ?=
 
 polarity-inverters: $(NETLIST)
 	python3 scripts/polarity_inverters.py $(NETLIST) $(if $(POLARITY_MAX),--max $(POLARITY_MAX))
+
+# SLVT share by floorplan region (plan, section 8.2) of the final placement
+VT_REGIONS := west:0:14.2 scoreboard:14.2:81.6 corridor:81.6:123.6 window:123.6:234.2 east:234.2:248.4
+
+vt-regions: $(BUILD)/6_final.def
+	python3 scripts/vt_by_region.py $(BUILD)/6_final.def $(foreach region,$(VT_REGIONS),--region $(region))
 
 # Placed instances by class, as in make instance-classes NETLIST=build/flow/6_final.v
 instance-classes: $(NETLIST)
@@ -172,6 +178,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) polarity-inverters $(FINAL_DESIGN) || status=1; \
 	$(MAKE) instance-classes $(FINAL_DESIGN) || status=1; \
+	$(MAKE) vt-regions || status=1; \
 	exit $$status
 
 grade-signoff-%:
