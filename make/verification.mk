@@ -181,8 +181,12 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) vt-regions || status=1; \
 	exit $$status
 
-grade-signoff-%:
-	$(MAKE) grade-signoff GRADE=$*
+# Explicit rules, since make applies no pattern rule to a phony target
+grade-signoff-1ghz:
+	$(MAKE) grade-signoff GRADE=1ghz
+
+grade-signoff-800mhz:
+	$(MAKE) grade-signoff GRADE=800mhz
 
 grade-signoff:
 	status=0; \
