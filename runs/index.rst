@@ -54,6 +54,16 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 24    release 1.2, sign-off        +127.0      0          +1.1       0         0        13,971     86,392
 25a   ECO, fill window 2 um        +104.9      0          +3.5       n/a       0        not read   86,434
 25    release 1.3, ECO sign-off    +127.0      0          +1.3       n/a       0        13,975     86,434
+26    release 1.3 timed at 1.0 ns  -123.0      -70,490    +1.3       n/a       n/a      13,975     86,434
+27    1.0 GHz, release 1.3 grid    +61.3       0          +2.1       0         0        not read   88,076
+29    M6, M7 every 2.7 um          stopped     n/a        n/a        0         237      not read   88,639
+30    M6 twins of both nets        stopped     n/a        n/a        0         99       not read   89,485
+30b   twins clear of the banks     stopped     n/a        n/a        0         39       not read   89,413
+31    M6 twins of VDD alone        +63.8       0          +4.1       0         0        not read   88,126
+32a   frozen outline               stopped     n/a        n/a        1         3        not read   87,665
+32    macro grid without M7        +33.2       0          +3.1       1         0        not read   88,307
+32b   window cap 54%, release 2.0  +49.1       0          +3.0       1         0        14,103     87,913
+34    release 2.0, sign-off        +55.4       0          +0.8       1         0        14,103     87,913
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -94,3 +104,20 @@ Run 25a is the first layout of the configuration reserved-bit ECO on run
 which rebuilt release 1.2 and built the ECO on it as release 1.3. The ECO's
 incremental global route prints no overflow figure. Record: run 25
 (configuration reserved-bit ECO).
+
+Run 26 is sign-off's timing of release 1.3's routed database at a core
+period of 1.0 ns, and run 27 the flow of release 1.3 at that period. Run 28
+is the what-if drop analysis of candidate grids on run 27's placement and
+power, with no layout of its own. Runs 29 to 31 route the candidate grids,
+30 and 30b stopping in detailed routing with the faults given. Runs 27 to 31
+were built on a die of 249.48 x 124.74 um, as the floorplan script then
+derived the outline from the cell area. Runs 32a to 32b keep the frozen
+outline: 32a stopped on 3 shorts between the core's M7 straps and those of
+the register-file banks' macro grid, 32 routed clean but placed the window
+region at 60.1%, and 32b is the release database. Run 33 is the sign-off of
+run 32b in the working build that wrote the record, and run 34 the release
+run of commit 3fb3428 (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone), which gives sign-off's slack at 1.0 GHz. The overflow of runs 32 to
+34 is one gcell edge beside the scoreboard banks one track over, passed to
+the detailed router, which ends with 0 faults. Record: run 34 (release 2.0, the 1.0 GHz
+grade).
