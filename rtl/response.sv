@@ -28,6 +28,8 @@ module response (
   logic         push_open;
   logic         credit_open;
   logic [7:0]   credit_pending;
+  logic [7:0]   credit_pending_next;
+  logic [3:0]   count_next;
 
   logic [3:0]   accepted;
   logic [7:0]   credit_lowest;
@@ -44,8 +46,10 @@ module response (
   // Sources
   // ---------------------------------------------------------------------------
 
-  // Four pushes always fit while four entries are free, and a credit report
-  // is added only while five are free, so ready never looks at push_valid.
+  // Four pushes always fit while four entries are free, so ready never looks
+  // at push_valid. A credit report goes in whenever an entry is free, and the
+  // pushes wait while one is pending, so it never enters beside them and no
+  // response that became due after it can overtake it.
   assign push_ready = {4{push_open}};
   assign accepted   = push_valid & push_ready;
 
@@ -112,6 +116,9 @@ module response (
 
   assign pop = ready_held & (count != 4'd0);
 
+  assign count_next          = pop ? count_pushed - 4'd1 : count_pushed;
+  assign credit_pending_next = (credit_pending | credit_overflow) & ~(credit_insert ? credit_lowest : 8'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index    <= '0;
@@ -124,10 +131,10 @@ module response (
     end else begin
       write_index    <= write_index + source_offset[SOURCES-1] + 3'(source_valid[SOURCES-1]);
       read_index     <= read_index + 3'(pop);
-      count          <= pop ? count_pushed - 4'd1 : count_pushed;
-      push_open      <= pop ? count_pushed <= 4'd5 : count_pushed <= 4'd4;
-      credit_open    <= pop ? count_pushed <= 4'd4 : count_pushed <= 4'd3;
-      credit_pending <= (credit_pending | credit_overflow) & ~(credit_insert ? credit_lowest : 8'd0);
+      count          <= count_next;
+      push_open      <= (credit_pending_next == 8'd0) & (count_next <= 4'd4);
+      credit_open    <= count_next != 4'(DEPTH);
+      credit_pending <= credit_pending_next;
       resp_valid     <= pop;
     end
   end

@@ -27,6 +27,8 @@ module ring (
   logic         skid_valid;
   logic [127:0] skid_data;
 
+  logic [8:0]   ring_first;
+  logic [8:0]   ring_last;
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
   logic [8:0]   write_pointer_next;
@@ -107,8 +109,15 @@ module ring (
   // Pointers and fill
   // ---------------------------------------------------------------------------
 
-  assign write_pointer_next = (write_pointer == ring_hi) ? ring_lo : write_pointer + 9'd1;
-  assign read_pointer_next  = (read_pointer == ring_hi) ? ring_lo : read_pointer + 9'd1;
+  // The pointers run over whole rows, from lo rounded down to even up to hi
+  // rounded up to odd, and the fill count alone holds the ring's size. With
+  // an odd size, wrapping from hi to lo would put two entries in a row in one
+  // bank and cost a read cycle a lap.
+  assign ring_first = {ring_lo[8:1], 1'b0};
+  assign ring_last  = {ring_hi[8:1], 1'b1};
+
+  assign write_pointer_next = (write_pointer == ring_last) ? ring_first : write_pointer + 9'd1;
+  assign read_pointer_next  = (read_pointer == ring_last) ? ring_first : read_pointer + 9'd1;
 
   always_ff @(posedge clk) begin
     capacity <= {1'b0, ring_hi} - {1'b0, ring_lo} + 10'd1;
@@ -116,8 +125,8 @@ module ring (
 
   always_ff @(posedge clk) begin
     if (rst || config_apply) begin
-      write_pointer <= ring_lo;
-      read_pointer  <= ring_lo;
+      write_pointer <= ring_first;
+      read_pointer  <= ring_first;
       stored        <= '0;
       banks_full    <= 1'b0;
       banks_empty   <= 1'b1;
