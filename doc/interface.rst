@@ -18,11 +18,13 @@ at an edge where valid and ready are both high, except on the response stream
 one" is modulo 256.
 
 Every port is registered at the boundary. Inputs go straight into a flip-flop
-and outputs come straight from one, with one exception. ``host_ready`` and
+and outputs come straight from one, with two exceptions. ``host_ready`` and
 every ``ENG_done_ready`` pass a gate after their output register, which the
 output flop of the core reset synchronizer drives. The gate holds them low
 while the core logic is in reset, because no port may accept a transfer while
-the logic behind it is in reset (section 11.1).
+the logic behind it is in reset (section 11.1). ``fab_in_valid`` also drives
+the enables of the eight clock gates of the first pass-through stage, so its
+first timing point is the latch in each gate.
 
 2 Ports
 =======
@@ -122,8 +124,9 @@ accept one word a cycle, and lowers ``ENG_done_ready`` when its buffer fills.
 A completion leaves its link buffer for a wake lane only when every bank's
 update pool has room for the updates of two completions and both response
 registers are free, whether or not the completion sends a response. A
-response stream held low therefore fills the response queue and registers
-and then lowers every ``ENG_done_ready``.
+response stream held low therefore stops the lanes once the queue holds more
+than 4 words and a response register is full, and then lowers every
+``ENG_done_ready``.
 
 3.5 Pass-through
 ----------------
@@ -236,7 +239,10 @@ selected it goes to no engine and takes no credit. Instead it completes inside
 the block, which applies its completion like any other, and a descriptor error
 response is sent with its tag and the cause bits of every failed check. A
 source of a task that failed its check does not make the task a reader, and a
-destination that failed makes it no writer.
+destination that failed makes it no writer. A task can pass the check of a
+source and fail that of its destination of the same buffer. Such a task is
+neither reader nor writer of that buffer, and still waits for its pending
+writer. A null task sends no notify response.
 
 Because the valid lookups stand, the host can tell the state of every entry
 from the descriptors it sent: a buffer whose destination check failed keeps
@@ -248,8 +254,9 @@ its version, and a buffer whose destination check passed has advanced.
 The entries are held in eight banks by buffer id bits 3:1, two entries to a
 bank word, by buffer id bits 10:4 for the word and bit 0 for the entry. Each
 bank reads one word a cycle. Decode lookups and completion updates of the same
-word in the same cycle share one access. Decode runs at one task a cycle in
-steady state as long as each bank sees on average at most one distinct word a
+word in the same cycle share one access. Decode runs at one task a cycle
+(0.99 or more over a steady-state window, as the sustained workload measures)
+as long as each bank sees on average at most one distinct word a
 cycle, decode lookups and completion updates together, and no task names two
 different words of one bank. A task that names two different words of one
 bank takes two decode cycles. A bank held above the condition slows decode,
@@ -284,9 +291,13 @@ completions on several links            up to two are accepted a cycle, round-
                                         robin among links, so none waits forever
 several responses due in one cycle      the order among their sources is free,
                                         and each source's own responses keep
-                                        their order
-host word while a configuration packet  ``host_ready`` is low until the packet
-waits                                   is acknowledged
+                                        their order. The sources are the
+                                        configuration packets, the format
+                                        errors and each completion link. A
+                                        null task's descriptor error follows
+                                        its own completion.
+host word while a configuration packet  ``host_ready`` is low until the
+waits                                   packet's acknowledgement is queued
 ======================================  ========================================
 
 5.7 Age order
@@ -478,14 +489,19 @@ bits       name      meaning
                      down to bit 56)
 55:49      tag       the task's tag (0 for a format error)
 48:46      eng       the engine (descriptor error, completion error, credit
-                     error, notify)
+                     error, notify); for a format error, bits 125:123 of the
+                     word
 31:0       value     configuration: the packet's bits 31:0; completion error
                      and notify: bits 24:0 of the completion word
 =========  ========  ==========================================================
 
-The response queue holds 8 words. A source whose response finds the queue
-full waits, except a credit error, which is remembered for its engine and
-sent once when there is room, however many credits were dropped meanwhile.
+The response queue holds 8 words. Configuration responses, format errors and
+the responses of the two wake lanes enter it only while it holds at most 4
+words, so that all four can enter at one edge, and a response that finds it
+fuller waits. A credit error is remembered for its engine and enters once, at
+the first edge at which the queue holds fewer than 8 words, however many
+credits were dropped meanwhile. The other sources wait while a credit error
+is pending, so none of them overtakes it.
 
 8 Completion word
 =================
@@ -580,6 +596,7 @@ for tasks sent before it are dropped and reported (sections 3.2 and 8).
 ``fab_rst_n`` is asynchronous at the pin and passes a two-flop synchronizer.
 It must be held low for at least 16 ``fab_clk`` edges. Counting the first edge
 that samples it low as edge 1, ``fab_out_valid`` is sampled low at every edge
-from edge 4 on, until words sampled after the reset reach it. Counting the
+from edge 4 on, until words sampled after the reset reach it. A word sampled
+at edge 1 or earlier still passes. Counting the
 first edge that samples ``fab_rst_n`` high as edge 0, the first ``fab_in`` word
 that passes is the one sampled at edge 2. The core is not affected.

@@ -51,7 +51,8 @@ unit          function
 host_port     host input register and skid, registered ready, configuration
               packet hold and barrier
 ring          512 x 128 ring in two single-port banks interleaved by entry bit
-              0, write skid and 4-entry read prefetch
+              0, pointers over whole rows of both banks so that rings of any
+              size alternate banks, write skid and 4-entry read prefetch
 decode        format checks, tag and window entry allocation, in-flight row
               and payload write, lookup requests to the banks
 scoreboard    eight bank pipelines: lookup queue, update pool, word select,
