@@ -17,7 +17,7 @@ SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
 SIGNOFF_RUN    ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_JOBS   := 4
 
-.PHONY: bench mutants model proof ci ci-function ci-function-800mhz ci-function-1ghz ci-early ci-floorplan ci-ports
+.PHONY: bench mutants depth-throughput model proof ci ci-function ci-function-800mhz ci-function-1ghz ci-early ci-floorplan ci-ports
 
 # ------------------------------------------------------------------------------
 # Bench and models
@@ -28,6 +28,11 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+# Sustained throughput at window depths 24 and 48, each held to the bar of
+# the sign-off goal
+depth-throughput:
+	scripts/depth_throughput.sh
 
 # Protocol models run outside CI; they take a few minutes each
 model:
@@ -63,9 +68,9 @@ proof-age-order:
 # ------------------------------------------------------------------------------
 
 # Coverage and mutants once, at the 800 MHz grade, and the bench of the
-# 1.0 GHz grade beside them
+# 1.0 GHz grade and the window depths beside them
 ci-function:
-	@$(MAKE) --no-print-directory -j 2 ci-function-800mhz ci-function-1ghz
+	@$(MAKE) --no-print-directory -j 3 ci-function-800mhz ci-function-1ghz depth-throughput
 
 ci-function-800mhz:
 	signoff run signoff/$(GRADE_NAME_800mhz).toml --only lock,design,bench,coverage,mutants \
@@ -175,6 +180,7 @@ signoff: gds views $(BUILD)/6_final.v
 	$(MAKE) figures || status=1; \
 	$(MAKE) figures DB=$(BUILD)/6_final.odb FIGURES_STAGE=final || status=1; \
 	$(MAKE) proof || status=1; \
+	$(MAKE) depth-throughput || status=1; \
 	$(MAKE) hold-buffers DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) polarity-inverters $(FINAL_DESIGN) || status=1; \
 	$(MAKE) instance-classes $(FINAL_DESIGN) || status=1; \

@@ -84,3 +84,10 @@ says    = "DONE (FAIL"
 [[fault]]
 patch = "tests/faults/reserved_gaps.patch"
 fails = "bench:run/test=config"
+
+# Throughput at other window depths
+[[fault]]
+name    = "deep_window_rate"
+patch   = "tests/faults/deep_window_rate.patch"
+command = "scripts/depth_throughput.sh 48"
+says    = "below"
