@@ -136,7 +136,7 @@ $(BUILD)/eco.sum: $(BUILD)/5_route.def FORCE
 # A stage that fails leaves no output behind for the next make to trust
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts grt route eco gds views clock-report check check-final ci-checks ci-flow equiv clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco gds views sdc-views sdc-references clock-report check check-final ci-checks ci-flow equiv clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_3_pdn.odb
@@ -193,21 +193,33 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 doc/layout.png: $(BUILD)/6_final.gds flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $< $@
 
-# The physical session extracts the SPEF that the others read, each corner's
-# Liberty view gets a session of its own, and each speed grade its own SDC.
+# The physical session extracts the SPEF that the Liberty sessions read, and
+# each corner's Liberty view gets a session of its own.
 views: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	VIEW_JOB=physical VIEW_CORNER=TT $(LAYOUT) flow/views.tcl > $(VIEWS)/physical.log 2>&1
 	for corner in SS TT FF; do \
 	    VIEW_JOB=liberty VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 || exit 1; \
 	done
-	for view in func,1ghz,1000 shift,1ghz,1000 func,800mhz,1250 shift,800mhz,1250; do \
-	    set -- $$(echo $$view | tr , ' '); \
-	    VIEW_JOB=sdc VIEW_CORNER=TT VIEW_MODE=$$1 VIEW_GRADE=$$2 CORE_PERIOD=$$3 \
-	        $(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$$2_$$1.log 2>&1 || exit 1; \
-	done
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	@ls $(VIEWS)
+
+# One SDC view for each speed grade, mode and corner, written after the
+# grade's sign-off run from its parasitics of that corner, as in
+# make sdc-views GRADE=800mhz
+sdc-views:
+	@mkdir -p $(VIEWS)
+	for mode in func shift; do \
+	    for corner in SS TT FF; do \
+	        VIEW_JOB=sdc VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_GRADE=$(GRADE) \
+	            VIEW_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef CORE_PERIOD=$(GRADE_PERIOD_$(GRADE)) \
+	            $(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$(GRADE)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	done
+
+# Each SDC view against the constraints that the grade's sign-off read
+sdc-references:
+	python3 scripts/sdc_references.py $(VIEWS) $(TOP)_$(GRADE) $(SIGNOFF_RUN)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -145,7 +145,9 @@ pairs is apart by more than 1 nm.
 Every port is registered at the boundary, with at most a buffer between the
 pin and its flop. ``host_ready`` and every ``ENG_done_ready`` are their flop
 masked by the synchronized core reset in one AND gate, so that they fall one
-edge sooner in a reset. The budget is the part of the cycle left to the
+edge sooner in a reset. ``fab_in_valid`` also drives the enables of the eight
+clock gates of the first pass-through stage, whose latches are its first
+timing point. The budget is the part of the cycle left to the
 neighbouring block, counted from the clock at the reference register of
 section 2. For an input it covers the neighbour's clock to output and the
 wire up to the pin, and for an output the wire from the pin and the
@@ -174,17 +176,21 @@ every data port has a budget of 3,000 ps of the 10 ns period, against the
 clock of its own domain. The SDC views name the clock of each ``scan_in`` and
 ``scan_out`` bit.
 
-Each grade has its own pair of SDC views, as the table below gives. The port
-delays are the same in all four. The views of the two grades differ in the
-core clock period and in the bound on ``core_rst_n`` (section 3), which
-follows it.
+Each grade has an SDC view for each mode and corner, as the table below
+gives, with CORNER one of ``SS``, ``TT`` and ``FF``. The port delays are the
+same in all twelve. Each view counts them from the register nearest the mean
+clock arrival at its own corner, which is the one that sign-off timed the
+budgets against there, so chip-level timing reads at each corner that
+corner's view beside its Liberty model and SPEF. The views of the two grades
+differ in the core clock period and in the bound on ``core_rst_n``
+(section 3), which follows it.
 
-=======  ===================================  ====================================
-grade    functional mode                      scan shift
-=======  ===================================  ====================================
-1.0 GHz  ``fayalite_cp_1ghz_func.sdc``        ``fayalite_cp_1ghz_shift.sdc``
-800 MHz  ``fayalite_cp_800mhz_func.sdc``      ``fayalite_cp_800mhz_shift.sdc``
-=======  ===================================  ====================================
+=======  =========================================  ==========================================
+grade    functional mode                            scan shift
+=======  =========================================  ==========================================
+1.0 GHz  ``fayalite_cp_1ghz_func_CORNER.sdc``       ``fayalite_cp_1ghz_shift_CORNER.sdc``
+800 MHz  ``fayalite_cp_800mhz_func_CORNER.sdc``     ``fayalite_cp_800mhz_shift_CORNER.sdc``
+=======  =========================================  ==========================================
 
 6 Pins
 ======
@@ -320,9 +326,15 @@ the Liberty models and the parasitics are one set. The Liberty models hold at
 both grades, because their arcs do not depend on the clock period. They are
 written without the port drivers, which the timing model would otherwise
 count into every arc. The SDC views are written by the layout tool from the
-project's constraints, one for each grade and mode (section 5), with every
-port delay resolved against its reference register, so they need none of the
-helpers that the source constraints call. Timing, power and IR come from
+project's constraints, one for each grade, mode and corner (section 5), with
+every port delay resolved against its reference register, so they need none
+of the helpers that the source constraints call. Each is written after the
+grade's sign-off run, on that run's parasitics of its corner, and ``make
+sdc-references`` holds it to the constraints that sign-off read there: the
+same clock for every port delay, and a reference register whose clock
+latency in sign-off's timing is within 0.1 ps of sign-off's own. Many
+registers lie within a fraction of a picosecond of the mean, so the two can
+name different registers. Timing, power and IR come from
 each grade's own sign-off run, in a folder named after the grade (``1ghz``
 or ``800mhz``). The hand-off folder contains the files below.
 
@@ -335,7 +347,7 @@ entry                            content
 ``liberty``                      timing models at SS, TT and FF, for both
                                  grades
 ``parasitics``                   SPEF at SS, TT and FF of the one database
-``constraints``                  the four SDC views of section 5
+``constraints``                  the twelve SDC views of section 5
 ``power``                        activity of each grade's power-virus run, its
                                  summary and the split of the SRAM power
                                  (``macro_power.rst``), in ``power/1ghz`` and
@@ -359,7 +371,7 @@ entry                            content
                                  size and SHA-256 of every file
 ===============================  ================================================
 
-The target stops if a file is missing, if one of the four SDC views lacks the
+The target stops if a file is missing, if one of the SDC views lacks the
 clock groups of section 2, or if the pin order files differ from the final
 DEF. It takes both sign-off runs as they stand and records their verdicts in
 the manifest.
@@ -480,3 +492,19 @@ The rule that refuses configuration packets whose reserved bits are not 0,
 made as an ECO in release 1.3, is part of the base design from release 2.0 on.
 The rule itself is unchanged (interface specification, section 6), so host
 software sees the behaviour of release 1.3.
+
+14 Release 2.1
+==============
+
+Release 2.1 changes two rules of the interface specification. A pending
+credit error now enters the response queue at the first edge at which the
+queue has a free word, and the other sources wait while it is pending
+(section 7), so it no longer waits behind responses that became due after
+it or starves under a steady load. A ring of an odd number of words now
+takes one word a cycle, as an even one does (section 3.1).
+
+The block was laid out again from the changed RTL. The outline, ports, pin
+shapes and layers, the pin order files and the bump sites are those of
+release 2.0. The netlist, GDS, SPEF, Liberty views and timing reports are
+new, and the constraints come as one SDC view for each grade, mode and
+corner (section 5).

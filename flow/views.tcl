@@ -63,11 +63,16 @@ switch $job {
         write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER* DECAP*} $views/$top.v
     }
     sdc {
-        # One a mode and speed grade, at the core period in CORE_PERIOD
+        # One a speed grade, mode and corner, at the core period in
+        # CORE_PERIOD. The port budgets name the register nearest the
+        # corner's mean clock arrival, which moves with the wires, so the
+        # grade's sign-off parasitics are read before the constraints, as
+        # sign-off reads them.
         set mode $::env(VIEW_MODE)
+        read_spef $::env(VIEW_SPEF)
         read_sdc constraints/$mode.sdc
         read_sdc constraints/common/integration.sdc
-        write_sdc $views/${top}_$::env(VIEW_GRADE)_$mode.sdc
+        write_sdc $views/${top}_$::env(VIEW_GRADE)_${mode}_$corner.sdc
     }
     default {
         error "views: unknown job $job"

@@ -14,6 +14,9 @@ MODES       := func shift
 CORNERS     := SS TT FF
 RAILS       := VDD VSS
 
+SDC_VIEWS      = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+                     $(HANDOFF_VIEWS)/$(TOP)_$(grade)_$(mode)_$(corner).sdc)))
+
 TIMING_REPORTS := setup.rpt hold.rpt max_slew.rpt max_capacitance.rpt max_fanout.rpt \
                   max_skew.rpt min_period.rpt min_pulse_width.rpt sta.tsv
 
@@ -35,7 +38,7 @@ HANDOFF_INPUTS = $(HANDOFF_FLOW)/6_final.def $(HANDOFF_FLOW)/bumps.csv \
                  $(HANDOFF_VIEWS)/$(TOP).gds $(HANDOFF_VIEWS)/$(TOP).lef $(HANDOFF_VIEWS)/$(TOP).v \
                  $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).lib) \
                  $(foreach corner,$(CORNERS),build/signoff/$(GRADE_NAME_1ghz)/parasitics/$(corner).spef) \
-                 $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF_VIEWS)/$(TOP)_$(grade)_$(mode).sdc)) \
+                 $(SDC_VIEWS) \
                  $(foreach run,$(HANDOFF_RUNS),$(run)/report.json $(run)/activity/activity.tcl) scripts/virus_activity.py \
                  $(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(addprefix $(run)/timing/$(mode)/$(corner)/,$(TIMING_REPORTS))))) \
                  $(foreach run,$(HANDOFF_RUNS),$(foreach rail,$(RAILS),$(addprefix $(run)/ir/$(rail).,voltage.csv current.csv log))) \
@@ -50,7 +53,7 @@ handoff: views
 	done; \
 	exit $$missing
 
-	@for sdc in $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF_VIEWS)/$(TOP)_$(grade)_$(mode).sdc)); do \
+	@for sdc in $(SDC_VIEWS); do \
 	    awk '{ if (sub(/\\$$/, "")) { line = line $$0 } else { print line $$0; line = "" } }' $$sdc \
 	        | grep -E 'set_clock_groups .*-asynchronous' \
 	        | grep -q -E -- '-group [^-]*core_clk.*-group [^-]*fab_clk|-group [^-]*fab_clk.*-group [^-]*core_clk' \
@@ -67,7 +70,7 @@ handoff: views
 	for corner in $(CORNERS); do \
 	    cp build/signoff/$(GRADE_NAME_1ghz)/parasitics/$$corner.spef $(HANDOFF)/parasitics/$(TOP)_$$corner.spef || exit 1; \
 	done
-	cp $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF_VIEWS)/$(TOP)_$(grade)_$(mode).sdc)) $(HANDOFF)/constraints/
+	cp $(SDC_VIEWS) $(HANDOFF)/constraints/
 
 	@printf 'grade\tmode\tcorner\tsetup_ns\thold_ns\n' > $(HANDOFF)/timing/summary.tsv
 	for grade in $(GRADES); do \

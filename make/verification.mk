@@ -201,6 +201,7 @@ grade-signoff:
 	$(MAKE) power-margin GRADE=$(GRADE) || status=1; \
 	$(MAKE) macro-power GRADE=$(GRADE) || status=1; \
 	$(MAKE) ir-before GRADE=$(GRADE) && $(MAKE) ir-maps GRADE=$(GRADE) || status=1; \
+	$(MAKE) sdc-views GRADE=$(GRADE) && $(MAKE) sdc-references GRADE=$(GRADE) || status=1; \
 	python3 scripts/virus_activity.py $(SIGNOFF_RUN)/activity/activity.tcl \
 	    --summary build/signoff/$(GRADE_NAME)_virus_activity.rst || status=1; \
 	exit $$status
