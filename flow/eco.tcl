@@ -61,9 +61,10 @@ proc shift_hold_slack {} {
     return $slack
 }
 
-# Routed hold is held to 2 ps, because sign-off's extraction read 0.8 ps less
-# hold than this one on the run 21 layout.
-set eco_hold_margin 2.0
+# Routed hold is held to 4 ps, because sign-off's extraction read up to
+# 3.3 ps less hold at FF than this one on the release 2.1 layouts (runs 35
+# and 36).
+set eco_hold_margin 4.0
 
 proc violations {} {
     set setup [worst_slack -max -corner slow]
