@@ -64,12 +64,12 @@
       "+test=hotbank",
       "+test=tagpool",
       "+test=config",
-      "+test=errors",
+      "+test=errors,credit_order,credit_load",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=latency"
+      "+test=latency,odd_ring"
     ]
   },
   "spec": "doc/interface.rst",

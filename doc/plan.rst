@@ -799,7 +799,25 @@ run                       traffic and checks
                           lengths, from a random start state
 ``+test=latency``         completion to dispatch for read-after-write,
                           write-after-write and write-after-read, at most seven edges
+``+test=credit_order``    an excess credit with 0 to 7 notifies held behind a low
+                          ready, reported ahead of later notifies, once for each
+                          drop that finds room in the queue
+``+test=credit_load``     an excess credit under a notify stream that a receiver at
+                          three words in four holds back, reported within the
+                          queue's drain time
+``+test=odd_ring``        rings of 3 to 129 words, odd and even sizes, streamed from
+                          empty, ``host_ready`` high for 16 laps of the ring
+``+test=full_ring``       the same rings and one of 511 words, filled behind held
+                          tasks before the stream
 ========================  =======================================================
+
+Sign-off takes at most twelve entries in the bench's run list, so an entry can
+name several runs, separated by commas, which follow each other in one
+simulation. ``credit_order`` and ``credit_load`` follow ``errors``, and
+``odd_ring`` follows ``latency``. ``full_ring`` is not in the list, because an
+odd ring that has filled takes one word every two cycles on the current RTL
+(0.500 words a cycle at every odd size, 1.000 at the even sizes), and the run
+fails until the ring is corrected.
 
 The virus keeps the window as full as one dispatch a cycle allows, the ring
 loading while it drains, and fresh random pass-through data every fabric

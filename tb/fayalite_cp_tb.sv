@@ -148,12 +148,15 @@ module fayalite_cp_tb;
   longint       last_host_edge;
   longint       first_host_edge_after_reset;
 
-  // Response side: 0 always ready, 1 random, 2 long stretches, 3 forced
-  int     resp_mode;
-  bit     resp_forced;
-  bit     resp_ready_prev;
-  bit     resp_ready_prev2;
-  int     resp_stretch;
+  // Response side: 0 always ready, 1 random, 2 long stretches, 3 forced,
+  // 4 high three edges in four
+  int          resp_mode;
+  bit          resp_forced;
+  bit          resp_ready_prev;
+  bit          resp_ready_prev2;
+  int          resp_stretch;
+  logic [63:0] resp_log_word[$];
+  longint      resp_log_edge[$];
 
   // Core reset timing
   longint core_assert_edge;
@@ -281,6 +284,8 @@ module fayalite_cp_tb;
         bench_fail($sformatf("resp_valid high at edge %0d, so driven at edge %0d, although resp_ready was low at edge %0d",
                              cycle, cycle - 1, cycle - 2));
       model.take_response(resp_data, cycle);
+      resp_log_word.push_back(resp_data);
+      resp_log_edge.push_back(cycle);
     end
     resp_ready_prev2 = resp_ready_prev;
     resp_ready_prev  = resp_ready;
@@ -382,6 +387,7 @@ module fayalite_cp_tb;
         end
         resp_stretch--;
       end
+      4: resp_ready = cycle % 4 != 0;
       default: resp_ready = resp_forced;
     endcase
 
@@ -2240,8 +2246,9 @@ module fayalite_cp_tb;
       bench_fail($sformatf("%0d notify responses for 40 notify tasks behind a full response queue",
                            model.notify_count - first_notify));
 
-    // Acknowledgements fill the queue, since every source but a credit error
-    // waits for room. Credits dropped meanwhile give one credit error.
+    // Acknowledgements enter the queue only while it holds at most 4 words,
+    // so they stop at 5. The first three credit errors fill it to 8, and the
+    // fourth and fifth drops find it full and give one report between them.
     resp_forced = 0;
     for (int i = 0; i < 12; i++)
       push_config(OPCODE_RING, {7'h00, 9'd511, 7'h00, 9'd0});
@@ -2254,8 +2261,8 @@ module fayalite_cp_tb;
     tick(40);
     $display("PROBE 5 credits dropped on vec1 behind a full response queue: %0d credit errors",
              model.credit_reported[7]);
-    if (model.credit_reported[7] != 1)
-      bench_fail($sformatf("%0d credit errors for vec1 after 5 credits dropped behind a full queue, expected 1",
+    if (model.credit_reported[7] != 4)
+      bench_fail($sformatf("%0d credit errors for vec1 after 5 credits dropped behind a full queue, expected 4",
                            model.credit_reported[7]));
     resp_mode = 2;
     host_gap_percent = 20;
@@ -2819,8 +2826,310 @@ module fayalite_cp_tb;
   endtask
 
   // ===========================================================================
+  // Credit error order
+  // ===========================================================================
+
+  // First response of the code and engine at or after a log position, or -1
+  function automatic int find_response(logic [3:0] code, int eng, int from);
+    for (int i = from; i < resp_log_word.size(); i++)
+      if (resp_log_word[i][63:60] == code && int'(resp_log_word[i][48:46]) == eng)
+        return i;
+    return -1;
+  endfunction
+
+  localparam int CREDIT_ENGINE = 3;
+
+  // Notify responses wait behind a low resp_ready while mtx1, which holds no
+  // task, drops the given number of credits 20 edges apart. With late_pair
+  // set, notify tasks held on mtx3 and vec0 complete 20 edges after the first
+  // drop. Fewer than 8 words are due at each drop, so the queue has room and
+  // every drop must give its own report, ahead of the late notifies.
+  task automatic credit_behind_responses(int waiting, int drops, bit late_pair, int word);
+    string  where;
+    int     pair[$];
+    int     early[$];
+    int     from, reports, dropped, first_report, start;
+    longint drop_edge, rise_edge;
+
+    where = $sformatf("%0d notifies waiting, %0d credits dropped", waiting, drops);
+    if (late_pair)
+      where = {where, ", mtx3 and vec0 late"};
+    set_engines(1, 2, 0, 1, 0, 0, 0);
+    resp_mode   = 3;
+    resp_forced = 1;
+    wait_idle(1000, where);
+    from    = resp_log_word.size();
+    reports = model.credit_reported[CREDIT_ENGINE];
+
+    // notify tasks held on mtx3 and vec0
+    if (late_pair) begin
+      engines[5].hold = 1;
+      engines[6].hold = 1;
+      pair.push_back(push_task(5, buffer_id(5, word, 1), -1, -1, 1));
+      pair.push_back(push_task(6, buffer_id(6, word, 1), -1, -1, 1));
+      foreach (pair[i])
+        wait_dispatched(pair[i], 400, where);
+    end
+
+    // notifies of dma0, dma1 and mtx0 behind a low resp_ready
+    resp_forced = 0;
+    tick();
+    start = int'(cycle);
+    for (int i = 0; i < waiting; i++)
+      early.push_back(push_task(i % 3, buffer_id(i, word, 0), -1, -1, 1));
+    foreach (early[i])
+      wait_completed(early[i], 100, where);
+    while (cycle < start + 120)
+      tick();
+
+    // excess credits
+    dropped = model.credit_dropped[CREDIT_ENGINE];
+    engines[CREDIT_ENGINE].inject_spacing   = 20;
+    engines[CREDIT_ENGINE].next_inject_edge = cycle + 1;
+    engines[CREDIT_ENGINE].inject_credits   = drops;
+    tick(2);
+    drop_edge = credit_pin_edge[CREDIT_ENGINE];
+    tick(20 * drops - 2);
+    if (late_pair) begin
+      foreach (pair[i])
+        release_task(pair[i]);
+      tick(40);
+    end else begin
+      tick(20);
+    end
+    rise_edge   = cycle + 1;
+    resp_forced = 1;
+    wait_idle(1000, where);
+    tick(20);
+
+    first_report = find_response(CODE_CREDIT_ERROR, CREDIT_ENGINE, from);
+    if (model.credit_dropped[CREDIT_ENGINE] - dropped != drops)
+      bench_fail($sformatf("%s: the reference model dropped %0d of the %0d credits",
+                           where, model.credit_dropped[CREDIT_ENGINE] - dropped, drops));
+    if (model.credit_reported[CREDIT_ENGINE] - reports != drops)
+      bench_fail($sformatf("%s: %0d credit errors for mtx1, expected %0d since the queue had room at each drop",
+                           where, model.credit_reported[CREDIT_ENGINE] - reports, drops));
+    if (first_report < 0)
+      return;
+    foreach (pair[i]) begin
+      int late, eng;
+      eng  = engine_of(pair[i]);
+      late = find_response(CODE_NOTIFY, eng, from);
+      if (model.tasks[pair[i]].completion_edge <= drop_edge)
+        bench_fail($sformatf("%s: %s completed at edge %0d, not after the drop at edge %0d",
+                             where, engine_name(eng), model.tasks[pair[i]].completion_edge, drop_edge));
+      if (late >= 0 && late < first_report)
+        bench_fail($sformatf("%s: notify of %s (completion taken at edge %0d) sent at edge %0d, ahead of the credit error of mtx1 dropped at edge %0d and sent at edge %0d",
+                             where, engine_name(eng), model.tasks[pair[i]].completion_edge,
+                             resp_log_edge[late], drop_edge, resp_log_edge[first_report]));
+    end
+    $display("PROBE credit order, %s: first credit error sent at edge %0d, word %0d of %0d after resp_ready rose at edge %0d",
+             where, resp_log_edge[first_report], first_report - from + 1,
+             resp_log_word.size() - from, rise_edge);
+  endtask
+
+  task automatic test_credit_order();
+    host_gap_percent = 0;
+    push_config(OPCODE_CREDITS, 32'h4444_4444);
+    wait_idle(500, "credit limits of 4");
+    for (int waiting = 0; waiting <= 7; waiting++)
+      credit_behind_responses(waiting, 1, 1, 96 + waiting);
+
+    // Lane responses stop entering at 5 or 6 words, so with the first report
+    // in the queue the second still finds room.
+    for (int waiting = 0; waiting <= 7; waiting++)
+      credit_behind_responses(waiting, 2, 0, 104 + waiting);
+    resp_mode = 0;
+  endtask
+
+  // An excess credit on vec1 while independent notify tasks stream in at one
+  // word a cycle and the receiver takes three words in four, so the response
+  // stream holds the block back and the queue stays loaded.
+  localparam int LOAD_TASKS = 1500;
+
+  task automatic test_credit_load();
+    int     from, reports, report, idle_latency, bound, first_notify, notifies;
+    longint drop_edge, report_edge, load_first, load_last;
+    real    load_rate;
+
+    host_gap_percent = 0;
+    push_config(OPCODE_CREDITS, 32'h8888_8888);
+    wait_idle(500, "credit limits of 8");
+    set_engines(1, 1, 0, 0, 0, 0, 0);
+    resp_mode = 0;
+
+    // empty queue
+    from    = resp_log_word.size();
+    reports = model.credit_reported[7];
+    engines[7].inject_credits   = 1;
+    engines[7].next_inject_edge = cycle + 2;
+    wait_credit_reports(7, reports + 1, 100, "credit error with an empty queue");
+    report = find_response(CODE_CREDIT_ERROR, 7, from);
+    if (report < 0)
+      return;
+    idle_latency = int'(resp_log_edge[report] - credit_pin_edge[7]);
+
+    // Bound under load. The report may find all 8 words of the queue taken,
+    // enter at the next pop and have 7 words ahead of it, so 9 pops from the
+    // drop to its own. At three ready edges in four these span at most 12
+    // edges, 11 more than the single pop of the empty queue.
+    bound = idle_latency + 11;
+
+    // the load, with the drop a third of the way through its notifies
+    resp_mode    = 4;
+    from         = resp_log_word.size();
+    first_notify = model.notify_count;
+    reports      = model.credit_reported[7];
+    for (int j = 0; j < LOAD_TASKS; j++)
+      void'(push_task(j % 7, buffer_id(j % 8, 1 + (j / 8) % 120, (j / 960) & 1), -1, -1, 1));
+    while (model.notify_count - first_notify < LOAD_TASKS / 3)
+      tick();
+    engines[7].inject_credits   = 1;
+    engines[7].next_inject_edge = cycle + 1;
+    tick(2);
+    drop_edge = credit_pin_edge[7];
+    wait_idle(20000, "notify load");
+    wait_credit_reports(7, reports + 1, 1000, "credit error after the notify load");
+    resp_mode = 0;
+
+    // notify rate over the load
+    load_first = -1;
+    load_last  = -1;
+    notifies   = 0;
+    for (int i = from; i < resp_log_word.size(); i++)
+      if (resp_log_word[i][63:60] == CODE_NOTIFY) begin
+        if (load_first < 0)
+          load_first = resp_log_edge[i];
+        load_last = resp_log_edge[i];
+        notifies++;
+      end
+    load_rate = load_last > load_first ? real'(notifies - 1) / real'(load_last - load_first) : 1.0;
+    report      = find_response(CODE_CREDIT_ERROR, 7, from);
+    report_edge = report >= 0 ? resp_log_edge[report] : -1;
+    $display("PROBE credit under load: %0d notifies from edge %0d to edge %0d, %0.3f a cycle, vec1 credit dropped at edge %0d, credit error at edge %0d, %0d edges after the drop, bound %0d (empty queue %0d)",
+             notifies, load_first, load_last, load_rate, drop_edge, report_edge,
+             report_edge - drop_edge, bound, idle_latency);
+
+    // the case holds only with the response stream saturated around the drop
+    if (load_rate > 0.76)
+      bench_fail($sformatf("credit under load: notifies at %0.3f words a cycle, above the receiver's 0.75",
+                           load_rate));
+    if (load_last < drop_edge + 10 * bound)
+      bench_fail($sformatf("credit under load: the last notify at edge %0d, too soon after the drop at edge %0d",
+                           load_last, drop_edge));
+    if (report >= 0 && report_edge - drop_edge > bound)
+      bench_fail($sformatf("credit under load: credit error of vec1 sent at edge %0d, %0d edges after the drop at edge %0d (last notify at edge %0d), at most %0d expected",
+                           report_edge, report_edge - drop_edge, drop_edge, load_last, bound));
+  endtask
+
+  // ===========================================================================
+  // Ring rate
+  // ===========================================================================
+
+  // Independent tasks in rotation over banks and engines stream in at one
+  // word a cycle, each completed and its credit returned one edge after it
+  // is sent. Nothing in this traffic may stop decode, so host_ready must stay
+  // high at every edge of a window of at least 16 laps of the ring, where a
+  // ring that loses a cycle a lap lowers it 16 times. From an empty ring the
+  // window follows S + 1 laps of S words, time enough for such a ring to
+  // fill. With filled set, the engines first hold every task until the tags
+  // run out and the ring is full, then let them go.
+  task automatic ring_rate(int lo, int hi, bit filled);
+    string  where;
+    int     size, window, settle, quiet, low_edges, waited;
+    longint start_transfers, transfers;
+    real    rate;
+
+    size   = hi - lo + 1;
+    window = 16 * (size + 1) > 2048 ? 16 * (size + 1) : 2048;
+    settle = filled ? 400 + 2 * size : 400 + size * (size + 1);
+    where  = $sformatf("ring %0d to %0d (%0d words)", lo, hi, size);
+    if (filled)
+      where = {where, ", filled"};
+    push_config(OPCODE_RING, {7'h00, 9'(hi), 7'h00, 9'(lo)});
+    wait_idle(1000, where);
+
+    set_engines(1, 1, 0, 0, 0, 0, filled);
+    for (int j = 0; j < 256 + size + settle + window + 64; j++)
+      void'(push_task(j % NUM_ENGINES, buffer_id(j % 8, (j / 8) % 128, (j / 1024) & 1)));
+    if (filled) begin
+      quiet  = 0;
+      waited = 0;
+      while (quiet < 64) begin
+        tick();
+        quiet = host_ready === 1'b1 ? 0 : quiet + 1;
+        if (++waited > 2000) begin
+          bench_fail($sformatf("%s: host_ready never stayed low behind held tasks", where));
+          break;
+        end
+      end
+      engines_release_all();
+    end
+
+    // steady state
+    tick(settle);
+    start_transfers = host_transfers;
+    low_edges       = 0;
+    for (int k = 0; k < window; k++) begin
+      tick();
+      if (host_ready !== 1'b1)
+        low_edges++;
+    end
+    transfers = host_transfers - start_transfers;
+    rate      = real'(transfers) / real'(window);
+    $display("RING %-36s host rate %0.3f words a cycle, host_ready low at %0d of %0d edges",
+             where, rate, low_edges, window);
+    if (host_queue.size() == 0)
+      bench_fail($sformatf("%s: the host ran out of words inside the window", where));
+    else if (low_edges > 0)
+      bench_fail($sformatf("%s: host_ready low at %0d of %0d edges (%0.3f words a cycle), high at every edge expected",
+                           where, low_edges, window, rate));
+    wait_idle(20000, where);
+  endtask
+
+  // Odd sizes with even and odd lo, then even sizes
+  task automatic ring_sizes(bit filled);
+    host_gap_percent = 0;
+    resp_mode        = 0;
+    push_config(OPCODE_CREDITS, 32'h8888_8888);
+    wait_idle(500, "credit limits of 8");
+    ring_rate(328, 330, filled);
+    ring_rate(101, 105, filled);
+    ring_rate(0, 6, filled);
+    ring_rate(17, 79, filled);
+    ring_rate(200, 296, filled);
+    ring_rate(311, 439, filled);
+    ring_rate(13, 16, filled);
+    ring_rate(40, 103, filled);
+    if (filled)
+      ring_rate(0, 510, filled);
+    push_config(OPCODE_RING, {7'h00, 9'd511, 7'h00, 9'd0});
+    wait_idle(1000, "full ring");
+  endtask
+
+  task automatic test_odd_ring();
+    ring_sizes(0);
+  endtask
+
+  task automatic test_full_ring();
+    ring_sizes(1);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
+
+  // A run may name several tests, separated by commas, which then follow each
+  // other in one simulation.
+  function automatic void split_names(string names, ref string parts[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        parts.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   initial begin : run
     core_rst_n       = 1'b0;
@@ -2892,21 +3201,33 @@ module fayalite_cp_tb;
     $display("RUN %s, core period %0.3f ns, fabric period %0.3f ns", test_name, core_period, fab_period);
 
     power_up();
-    case (test_name)
-      "sustained":    test_sustained();
-      "virus":        test_virus();
-      "random":       test_random();
-      "hotbank":      test_hotbank();
-      "tagpool":      test_tagpool();
-      "config":       test_config();
-      "errors":       test_errors();
-      "backpressure": test_backpressure();
-      "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "reset_both":   test_reset_both();
-      "latency":      test_latency();
-      default:        bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      string parts[$];
+      split_names(test_name, parts);
+      foreach (parts[i]) begin
+        if (i > 0)
+          wait_idle(20000, {"end of ", parts[i - 1]});
+        case (parts[i])
+          "sustained":    test_sustained();
+          "virus":        test_virus();
+          "random":       test_random();
+          "hotbank":      test_hotbank();
+          "tagpool":      test_tagpool();
+          "config":       test_config();
+          "errors":       test_errors();
+          "backpressure": test_backpressure();
+          "reset_core":   test_reset_core();
+          "reset_fabric": test_reset_fabric();
+          "reset_both":   test_reset_both();
+          "latency":      test_latency();
+          "credit_order": test_credit_order();
+          "credit_load":  test_credit_load();
+          "odd_ring":     test_odd_ring();
+          "full_ring":    test_full_ring();
+          default:        bench_fail($sformatf("unknown test %s", parts[i]));
+        endcase
+      end
+    end
 
     wait_idle(20000, "end of run");
     tick(30);
