@@ -39,6 +39,7 @@ module ring (
   logic         banks_empty;
 
   logic         bank_write;
+  logic         read_open;
   logic         read_issue;
   logic [1:0]   bank_enable;
   logic [1:0]   bank_write_enable;
@@ -58,7 +59,7 @@ module ring (
   // Write skid
   // ---------------------------------------------------------------------------
 
-  assign write_ready = ~(skid_valid & banks_full);
+  assign write_ready = ~skid_valid | bank_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,11 +82,14 @@ module ring (
   // ---------------------------------------------------------------------------
 
   // The write always takes its bank, and a read of the same bank waits one
-  // cycle. After that the two streams fall on opposite banks.
-  assign bank_write = skid_valid & ~banks_full;
-  assign read_issue = ~banks_empty
-                    & (prefetch_reserved != 3'(PREFETCH_DEPTH))
-                    & ~(bank_write & (read_pointer[0] == write_pointer[0]));
+  // cycle. After that the two streams fall on opposite banks. A full ring
+  // still takes the write in a cycle whose read frees an entry of the other
+  // bank, because an odd ring that waited for the read would meet it in one
+  // bank at every following cycle.
+  assign read_open  = ~banks_empty & (prefetch_reserved != 3'(PREFETCH_DEPTH));
+  assign bank_write = skid_valid
+                    & (~banks_full | (read_open & (read_pointer[0] != write_pointer[0])));
+  assign read_issue = read_open & ~(bank_write & (read_pointer[0] == write_pointer[0]));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign bank_write_enable[bank] = bank_write & (write_pointer[0] == 1'(bank));
