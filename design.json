@@ -69,7 +69,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=latency,odd_ring"
+      "+test=latency,odd_ring,full_ring"
     ]
   },
   "spec": "doc/interface.rst",

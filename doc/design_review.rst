@@ -420,7 +420,7 @@ their fixes are listed below.
        ``constraints/common/integration.sdc``. In the sign-off modes the
        groups matched no path, since none crosses, and sign-off failed them
        as exceptions without effect; the modes state the reason instead.
-     - SDC views of ``make views`` and ``make handoff`` (checked there);
+     - SDC views of ``make sdc-views``, checked by ``make handoff``;
        CI's early sign-off
    * - L5
      - low

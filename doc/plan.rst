@@ -814,10 +814,7 @@ run                       traffic and checks
 Sign-off takes at most twelve entries in the bench's run list, so an entry can
 name several runs, separated by commas, which follow each other in one
 simulation. ``credit_order`` and ``credit_load`` follow ``errors``, and
-``odd_ring`` follows ``latency``. ``full_ring`` is not in the list, because an
-odd ring that has filled takes one word every two cycles on the current RTL
-(0.500 words a cycle at every odd size, 1.000 at the even sizes), and the run
-fails until the ring is corrected.
+``odd_ring`` and ``full_ring`` follow ``latency``.
 
 The virus keeps the window as full as one dispatch a cycle allows, the ring
 loading while it drains, and fresh random pass-through data every fabric

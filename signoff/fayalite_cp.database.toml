@@ -85,6 +85,16 @@ says    = "DONE (FAIL"
 patch = "tests/faults/reserved_gaps.patch"
 fails = "bench:run/test=config"
 
+# Response queue admission of credit errors, and the ring's banks at an
+# odd size
+[[fault]]
+patch = "tests/faults/credit_admission.patch"
+fails = "bench:run/test=errors,credit_order,credit_load"
+
+[[fault]]
+patch = "tests/faults/odd_ring_wrap.patch"
+fails = "bench:run/test=latency,odd_ring,full_ring"
+
 # Throughput at other window depths
 [[fault]]
 name    = "deep_window_rate"
