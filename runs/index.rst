@@ -64,6 +64,9 @@ run   stage reached                WNS (ps)    TNS (ps)   hold WNS   overflow  D
 32    macro grid without M7        +33.2       0          +3.1       1         0        not read   88,307
 32b   window cap 54%, release 2.0  +49.1       0          +3.0       1         0        14,103     87,913
 34    release 2.0, sign-off        +55.4       0          +0.8       1         0        14,103     87,913
+35    credit and ring RTL          +62.8       0          +2.5       0         0        14,101     87,855
+36    ECO hold margin 4 ps         +62.8       0          +4.2       0         0        not read   87,863
+37    release 2.1, sign-off        +53.0       0          +4.1       1         0        14,220     89,063
 ====  ===========================  ==========  =========  =========  ========  =======  =========  ==========
 
 The hold figure of runs 03 to 04 is the repair's own floor (``HOLD_MARGIN``
@@ -121,3 +124,12 @@ clone), which gives sign-off's slack at 1.0 GHz. The overflow of runs 32 to
 34 is one gcell edge beside the scoreboard banks one track over, passed to
 the detailed router, which ends with 0 faults. Record: run 34 (release 2.0, the 1.0 GHz
 grade).
+
+Run 35 is the layout of the first credit admission and ring change and its
+``make signoff`` in the working build, which missed hold at FF by 0.18 fs
+on one endpoint. Run 36 is the ECO on run 35's routed database with routed
+hold held to 4 ps, whose sign-off slack check passed. Run 37 is the layout
+of release 2.1's RTL, its ``--record`` runs and the release run of commit
+38e6dab from a clean clone. The global route of runs 35 and 36 ends with no
+overflow, and that of run 37 with one marker, which the detailed router
+clears. Record: run 37 (release 2.1, credit errors and odd rings).
