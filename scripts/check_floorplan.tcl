@@ -334,7 +334,8 @@ if {$stage eq "floorplan"} {
 # ------------------------------------------------------------------------------
 
 # The SI pins and scan outputs that a net reaches through buffers and
-# inverters, which repair puts on scan paths as pairs.
+# inverters, which repair puts on scan paths as pairs. Repair also uses the
+# kit's clock inverters (CKINVDC) there.
 proc chain_next {net} {
     set found {}
     set nets [list $net]
@@ -355,7 +356,7 @@ proc chain_next {net} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend found [list flop $inst]
                 }
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 foreach other [$inst getITerms] {
                     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                         lappend nets [$other getNet]
