@@ -503,8 +503,8 @@ queue has a free word, and the other sources wait while it is pending
 it or starves under a steady load. A ring of an odd number of words now
 takes one word a cycle, as an even one does (section 3.1).
 
-The block was laid out again from the changed RTL. The outline, ports, pin
-shapes and layers, the pin order files and the bump sites are those of
-release 2.0. The netlist, GDS, SPEF, Liberty views and timing reports are
-new, and the constraints come as one SDC view for each grade, mode and
-corner (section 5).
+The block was laid out again from the changed RTL by the same floorplan,
+pin and grid scripts. The outline, the ports, the pin order files and the
+bump sites are those of release 2.0. The netlist, GDS, SPEF, Liberty views
+and timing reports are new, and the constraints come as one SDC view for
+each grade, mode and corner (section 5).
