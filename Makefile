@@ -40,9 +40,10 @@ ROUTE_ADJUSTMENT_LOW   := 0.20
 ROUTE_ADJUSTMENT_HIGH  := 0.10
 
 # Gcell edges over their adjusted capacity that the detailed router is given.
-# With the denser grid of the 1.0 GHz build one gcell in a channel between
-# scoreboard banks comes out one track over (23 of 22), which the reserve on
-# M2 to M4 leaves to the detailed router; it routes such a layout clean.
+# With the denser grid of the 1.0 GHz build one gcell edge in the scoreboard
+# region comes out one track over (24 of 23 in release 2.1), which the
+# reserve on M2 to M4 leaves to the detailed router; it routes such a layout
+# clean.
 ROUTE_OVERFLOW_ALLOWED := 1
 ROUTE_ITERATIONS       := 64
 
